@@ -19,6 +19,9 @@ place_and_route = $(PNR) -exit -no_splash -no_init $(1)
 # The group's layout scripts source this for the layers of its trunk nets.
 GROUP_LAYER_HOOK := tools/group_layers.tcl
 
+# The router's own options for the group: crosstalk repair off, and the tap trees.
+GROUP_OPTIONS_HOOK := tools/group_options.tcl
+
 # EQUIVALENCE
 EQCHECK := eqcheck
 EQCHECK_THREADS := 8

@@ -1,0 +1,11 @@
+# The router's repairs also buffer nets into and over the tiles against crosstalk,
+# which no limit asks for: over 4,000 buffers on the tiles' inputs at global route.
+# The setting is kept in the database.
+set_signoff_parts -noise_cures 0
+
+# The trees below the clock taps. Left to itself, the tree builder deepens some of
+# them for the data paths and delays cfg_clk's to line it up with core_clk's; the
+# layout times the taps instead.
+proc build_tap_trees {nets} {
+  clock_tree_synthesis -clk_nets $nets -no_tree_balance -no_timing
+}
