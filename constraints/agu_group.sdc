@@ -28,11 +28,33 @@ create_clock -name core_clk -period [expr {$shift ? 10000 : 1000}] [get_ports co
 # CONFIGURATION CLOCK
 set cfg_buffer [get_cells -hierarchical *u_cfg_clk_buf]
 set cfg_root [get_pins -of_objects $cfg_buffer -filter "direction == output"]
+# The test mux ahead of the buffer, which the shift mode's constraints name.
+set cfg_mux [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+  [get_pins -of_objects $cfg_buffer -filter "direction == input"]] -filter "direction == output"]]
+set divider [get_cells -hierarchical *u_clock_div.divide_q*]
 # cfg_clk starts at the buffer behind the divider and its test mux, since the tree
 # builder fails on a clock defined at the divider's own output. In shift the mux
 # passes core_clk itself.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] \
   -divide_by [expr {$shift ? 1 : 2}] $cfg_root
+
+# Outside shift scan_mode holds the mux on the divider, and its output follows the
+# divider alone. The timer would still trace core_clk through the mux's clock inputs,
+# those on the divider's own clock net, and take cfg_clk's early edges from there.
+if {!$shift} {
+  set divider_clock [get_full_name [get_nets -of_objects [get_pins -of_objects $divider -filter "is_register_clock"]]]
+  set mux_output [get_property [get_pins -of_objects $cfg_mux -filter "direction == output"] lib_pin_name]
+  foreach pin [get_pins -of_objects $cfg_mux -filter "direction == input"] {
+    if {[get_full_name [get_nets -of_objects $pin]] eq $divider_clock} {
+      # Outside shift, core_clk reaches cfg_clk through the divider only.
+      set_disable_timing -from [get_property $pin lib_pin_name] -to $mux_output $cfg_mux
+    }
+  }
+  # For the same reason the mux's inferred clock gating check, of the divider against
+  # core_clk, is false outside shift too. The flow clocks the mux's core_clk inputs as
+  # late as the divider's output, so that cfg_clk keeps its time in shift.
+  set_disable_inferred_clock_gating $cfg_mux
+}
 
 # FORWARDED CLOCK
 # The AXI4-Lite master is clocked by this copy of cfg_clk at the east pin.
