@@ -9,18 +9,23 @@ GROUP_SDC := constraints/$(GROUP).sdc
 GROUP_SDC_ALL := $(GROUP_SDC) constraints/$(GROUP)_func.sdc constraints/$(GROUP)_shift.sdc /opt/signoff/sdc.tcl
 GROUP_SIGNOFF ?= signoff/$(GROUP).toml
 GROUP_THREADS := 8
-GROUP_COMMON := flow/settings.tcl flow/group/settings.tcl flow/group/stage.tcl $(GROUP_LAYER_HOOK)
+GROUP_COMMON := flow/settings.tcl flow/group/settings.tcl flow/group/stage.tcl $(GROUP_LAYER_HOOK) $(GROUP_OPTIONS_HOOK)
 
-# The tile's abstract and timing views come from its placed database. TILE_ABSTRACT
-# can point at other views while the tile is not placed yet.
-TILE_PLACED := build/agu_tile/7_place.odb
+# The tile's abstract and timing views come from its final routed database, so the
+# group's tree balances against the tile's own insertion. TILE_ABSTRACT can point at
+# other views while the tile is not routed yet.
+TILE_FINAL := build/agu_tile/final.odb
 TILE_VIEWS := $(GROUP_BUILD)/tile_views
 TILE_ABSTRACT ?= $(TILE_VIEWS)
 TILE_CORNERS := SS TT FF
 TILE_LEF := $(TILE_ABSTRACT)/agu_tile.lef
 TILE_LIB := $(TILE_ABSTRACT)/agu_tile_SS.lib
+TILE_TREE_VIEWS := $(TILE_ABSTRACT)/agu_tile_FF.lib $(TILE_ABSTRACT)/agu_tile_SS_latency.tcl \
+  $(TILE_ABSTRACT)/agu_tile_FF_latency.tcl
+TILE_GDS := build/agu_tile/final.gds
 
-.PHONY: tile-abstract group-synth group-floorplan group-place group-early
+.PHONY: tile-abstract group-synth group-floorplan group-place group-early group-cts group-route group-final \
+  group-layout-signoff group-flat-timing group-flat-timing-fails
 
 # $(call group_timed,name,command): the run time goes to times.txt beside the stage files.
 define group_timed
@@ -32,19 +37,20 @@ endef
 
 # TILE VIEWS
 # One session a corner, so that each view keeps its own clock-to-output times.
-$(TILE_VIEWS)/abstract.sum: $(TILE_PLACED) flow/tile_abstract.tcl flow/settings.tcl \
+$(TILE_VIEWS)/abstract.sum: $(TILE_FINAL) flow/tile_abstract.tcl flow/settings.tcl \
   constraints/agu_tile.sdc /opt/signoff/sdc.tcl FORCE
 	$(content_stamp)
 
 $(TILE_VIEWS)/agu_tile.lef: $(TILE_VIEWS)/abstract.sum
 	@for corner in $(TILE_CORNERS); do \
 	  echo "tile views $$corner"; \
-	  ABSTRACT_DB=$(TILE_PLACED) ABSTRACT_SDC=constraints/agu_tile.sdc ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_DB=$(TILE_FINAL) ABSTRACT_SDC=constraints/agu_tile.sdc ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_OUT=$(@D) $(call place_and_route,flow/tile_abstract.tcl) > $(@D)/$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
 
-$(TILE_CORNERS:%=$(TILE_VIEWS)/agu_tile_%.lib): $(TILE_VIEWS)/agu_tile.lef ;
+$(TILE_CORNERS:%=$(TILE_VIEWS)/agu_tile_%.lib) $(TILE_CORNERS:%=$(TILE_VIEWS)/agu_tile_%_latency.tcl): \
+  $(TILE_VIEWS)/agu_tile.lef ;
 
 tile-abstract: $(TILE_VIEWS)/agu_tile.lef
 
@@ -63,13 +69,17 @@ group-synth: $(GROUP_BUILD)/synth.v
 
 # LAYOUT STAGES
 # $(call group_stage,stage,script,input): each stage reads the database of the one before.
+# From the clock tree on, a stage times both corners with the tile's views of each,
+# and balances against the tile's insertion.
 define group_stage
-$(GROUP_BUILD)/$(1).sum: $(3) flow/group/$(2).tcl $(GROUP_COMMON) $(GROUP_SDC_ALL) $(TILE_LEF) $(TILE_LIB) FORCE
+$(GROUP_BUILD)/$(1).sum: $(3) flow/group/$(2).tcl $(GROUP_COMMON) $(GROUP_SDC_ALL) $(TILE_LEF) $(TILE_LIB) \
+  $(TILE_TREE_VIEWS) FORCE
 	$$(content_stamp)
 
 $(GROUP_BUILD)/$(1).odb: $(GROUP_BUILD)/$(1).sum
 	$$(call group_timed,$(1),FLOW_THREADS=$(GROUP_THREADS) FLOW_RESULTS=$(GROUP_BUILD) FLOW_SDC=$(GROUP_SDC) \
-	  FLOW_TILE_LEF=$(TILE_LEF) FLOW_TILE_LIB=$(TILE_LIB) FLOW_LAYER_HOOK=$(GROUP_LAYER_HOOK) \
+	  FLOW_TILE_LEF=$(TILE_LEF) FLOW_TILE_LIB=$(TILE_LIB) FLOW_TILE_VIEWS=$(TILE_ABSTRACT) \
+	  FLOW_LAYER_HOOK=$(GROUP_LAYER_HOOK) FLOW_OPTIONS_HOOK=$(GROUP_OPTIONS_HOOK) \
 	  $(if $(filter %.v,$(3)),FLOW_NETLIST=$(3),FLOW_INPUT=$(3)) \
 	  $$(call place_and_route,flow/group/$(2).tcl))
 endef
@@ -83,6 +93,10 @@ $(eval $(call group_stage,6_global,place_global,$(GROUP_BUILD)/5_grid.odb))
 $(eval $(call group_stage,7_stitch,scan_stitch,$(GROUP_BUILD)/6_global.odb))
 $(eval $(call group_stage,8_repair,repair,$(GROUP_BUILD)/7_stitch.odb))
 $(eval $(call group_stage,9_place,place_detail,$(GROUP_BUILD)/8_repair.odb))
+$(eval $(call group_stage,10_cts,cts,$(GROUP_BUILD)/9_place.odb))
+$(eval $(call group_stage,11_grt,global_route,$(GROUP_BUILD)/10_cts.odb))
+$(eval $(call group_stage,12_route,route,$(GROUP_BUILD)/11_grt.odb))
+$(eval $(call group_stage,13_final,final,$(GROUP_BUILD)/12_route.odb))
 
 # Functional timing of the placed group at the slow corner, as sign-off reads the mode.
 $(GROUP_BUILD)/9_place_func.sum: $(GROUP_BUILD)/9_place.odb flow/group/report.tcl $(GROUP_SDC_ALL) FORCE
@@ -91,13 +105,58 @@ $(GROUP_BUILD)/9_place_func.sum: $(GROUP_BUILD)/9_place.odb flow/group/report.tc
 $(GROUP_BUILD)/9_place_func.log: $(GROUP_BUILD)/9_place_func.sum
 	$(call group_timed,9_place_func,FLOW_THREADS=$(GROUP_THREADS) FLOW_RESULTS=$(GROUP_BUILD) \
 	  FLOW_SDC=constraints/$(GROUP)_func.sdc FLOW_TILE_LEF=$(TILE_LEF) FLOW_TILE_LIB=$(TILE_LIB) \
-	  FLOW_INPUT=$(GROUP_BUILD)/9_place.odb $(call place_and_route,flow/group/report.tcl))
+	  FLOW_OPTIONS_HOOK=$(GROUP_OPTIONS_HOOK) FLOW_INPUT=$(GROUP_BUILD)/9_place.odb \
+	  $(call place_and_route,flow/group/report.tcl))
 
 group-floorplan: $(GROUP_BUILD)/5_grid.odb
 group-place: $(GROUP_BUILD)/9_place.odb $(GROUP_BUILD)/9_place_func.log
+group-cts: $(GROUP_BUILD)/10_cts.odb
+group-route: $(GROUP_BUILD)/12_route.odb
+group-final: $(GROUP_BUILD)/final.def $(GROUP_BUILD)/final.gds $(GROUP_BUILD)/final.png
+
+# FINAL LAYOUT
+# The last stage writes the final DEF, database, netlist and parasitics beside its own
+# files. The GDS merges the kit's cell layouts into the DEF and puts the tile's own GDS
+# into each of the eight tiles.
+$(GROUP_BUILD)/final.def $(GROUP_BUILD)/final.odb $(GROUP_BUILD)/final.v $(GROUP_BUILD)/final.spef: \
+  $(GROUP_BUILD)/13_final.odb
+
+$(GROUP_BUILD)/final.gds: $(GROUP_BUILD)/final.def $(GROUP_BUILD)/13_final.odb $(TILE_GDS) $(TILE_LEF) \
+  flow/group/stream.py flow/settings.tcl
+	$(call group_timed,stream,LAYOUT_DEF=$< LAYOUT_GDS=$@ LAYOUT_TILE_LEF=$(TILE_LEF) LAYOUT_TILE_GDS=$(TILE_GDS) \
+	  klayout -b -zz -r flow/group/stream.py)
+
+$(GROUP_BUILD)/final.png: $(GROUP_BUILD)/final.def $(GROUP_BUILD)/13_final.odb $(TILE_LEF) flow/group/picture.tcl \
+  flow/settings.tcl
+	$(call group_timed,picture,PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_TILE_LEF=$(TILE_LEF) \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/group/picture.tcl)
 
 # EARLY SIGN-OFF
 $(GROUP_BUILD)/9_place.def: $(GROUP_BUILD)/9_place.odb
 
 group-early: $(GROUP_BUILD)/9_place.def
 	signoff run $(GROUP_SIGNOFF) --early $< --out build/signoff_early_group
+
+# LAYOUT SIGN-OFF
+# Timing and layout checks of the final layout, without the decks.
+group-layout-signoff: $(GROUP_BUILD)/final.def $(GROUP_BUILD)/final.gds
+	signoff run $(GROUP_SIGNOFF) --only timing,layout -j $(GROUP_THREADS) --out build/signoff/group_layout
+
+# FLAT TIMING
+# The group with its eight tiles read flat, each level with its own parasitics: both
+# modes, setup at SS and hold at SS and FF, a session each.
+GROUP_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+TILE_FLAT := build/agu_tile/final.v build/agu_tile/final.odb
+
+$(GROUP_BUILD)/flat_%.log: $(GROUP_BUILD)/final.v $(GROUP_BUILD)/final.spef $(TILE_FLAT) scripts/flat_timing.tcl \
+  $(GROUP_SDC_ALL) flow/settings.tcl flow/group/settings.tcl
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(call place_and_route,scripts/flat_timing.tcl) > $@.new 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ]; then tail -5 $@.new; exit $$status; fi; mv $@.new $@
+
+group-flat-timing: $(GROUP_FLAT_RUNS:%=$(GROUP_BUILD)/flat_%.log)
+	@grep -h "WNS\|core_clk: insertion" $^
+
+# The script must refuse a run without the tiles' parasitics.
+group-flat-timing-fails: $(GROUP_BUILD)/final.v
+	! FLAT_TILE_SPEF=$(GROUP_BUILD)/no_tile.spef $(call place_and_route,scripts/flat_timing.tcl)

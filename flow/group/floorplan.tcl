@@ -26,8 +26,11 @@ set die_width [snap_up [expr {2 * $west_x + ($columns - 1) * $column_pitch + $ti
 set die_height [snap_up [expr {2 * $edge_strip + 2 * $tile_height + $spine_height}] $row_height]
 puts [format "Die: %.3f x %.3f um, tile %.3f x %.3f um" $die_width $die_height $tile_width $tile_height]
 
+# The core stops the kit's margin short of the die edge, which keeps the rails and
+# straps clear of the pins.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $site
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site $site
 source [file join $platform_dir openRoad make_tracks.tcl]
 set_layers
 

@@ -5,6 +5,8 @@ source flow/settings.tcl
 set tile_master agu_tile
 set tile_count 8
 set group_slow_libs [lrange $slow_libs 0 end-[llength $macro_libs]]
+set group_fast_libs [lrange $fast_libs 0 end-[llength $macro_libs]]
+set tile_corners {slow SS fast FF}
 
 # FLOORPLAN
 # The east bay takes the west bay's width, so the channel between tiles 1 and 2
@@ -30,8 +32,12 @@ set divider_cells {u_clock_div.*}
 set divider_width 10.0
 
 # TRUNK
-set trunk_buffer BUFx4f_ASAP7_75t_R
+# Each repeater drives a column pitch of wire. At x4 and x6 some of its edges came
+# out over the 320 ps limit at the slow corner in the sign-off's extraction.
+set trunk_buffer BUFx12f_ASAP7_75t_R
 set trunk_layers {M4 M7}
+set trunk_slew_margin 40                ;# percent of each slew limit, on global routes
+set trunk_detour_max 1.1                ;# a segment's wire against its pins' half perimeter
 
 # PINS
 set pin_layers_hor {M4 M6}
@@ -56,12 +62,66 @@ set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
 set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 
+# CLOCK TREE
+# The hand-built part of the tree and the divider path take the fastest threshold
+# voltage: they are few cells, shared by many registers.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_hub_buffer BUFx24_ASAP7_75t_SL
+set clock_spine_buffer BUFx24_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+set clock_delay_buffer BUFx4f_ASAP7_75t_R
+set clock_repeater_distance 150.0       ;# um of wire at most between buffers of the hand-built tree
+set clock_spine_layers {M6 M7}
+set clock_delay_step 25.0               ;# ps at the slow corner, until a buffer is measured
+set clock_delay_most 12                 ;# delay buffers ahead of one tap
+# The taps are timed on global routes, which read the stations' branch some 15 ps
+# later than the extracted layout does, so the stations aim that much past 50 ps.
+set station_offset 65.0                 ;# ps after the tiles' ingress registers
+set bay_offset 10.0                     ;# ps after the tiles' ingress registers
+set cfg_clock_buffer u_clock_div.u_cfg_clk_buf
+set divider_register {u_clock_div.divide_q$_DFF_P_}
+set divider_data_buffer BUFx4f_ASAP7_75t_R
+set divider_path_masters {
+  DFFHQN DFFHQNx3_ASAP7_75t_SL
+  INV INVx4_ASAP7_75t_SL
+  OA222 OA222x2_ASAP7_75t_SL
+}
+set arrival_groups {
+  stations u_station*
+  "ingress bay" {u_ingress.* u_sync.*}
+  resets {u_core_reset_sync.* u_cfg_reset_core_sync.*}
+  bridge u_bridge_core.*
+  cfg_clk {u_axi.* u_bridge_cfg.* u_cfg_reset_sync.*}
+}
+
+# TIMING REPAIR
+set group_setup_margin 15.0             ;# ps, for the wires still to come
+set group_hold_margin 10.0              ;# ps, hold reads a few ps worse in flat timing
+# On global routes a setup margin only grows cells of paths that meet, hold buffers
+# among them, and hold repair then adds some 2,000 buffers back.
+set group_route_setup_margin 0.0
+# The xin and rd ports hold against the group's mean arrival, which the stations set
+# 40 to 60 ps after the bay's and the tiles' registers, so most of their bits need
+# hold buffers, and the group's own share is about twice the tile's. This is a guard
+# against a runaway repair only. The specification's 10% counts the whole block with
+# its eight tiles, and scripts/targets.py judges it.
+set group_hold_share_max 20.0           ;# percent of the group's own cell area
+
 # ROUTING
 set group_signal_layers {M2 M7}
 set group_clock_layers {M4 M7}
+set spine_layers {M4 M6}                ;# the rebroadcast's layers along the spine
+# Share of each layer's tracks kept back from global routing, as in the tile, with M7
+# over the tiles as free as M6.
+set group_grt_adjustments {M2 0.15 M3 0.25 M4 0.10 M5 0.15 M6 0.05 M7 0.10}
 
 # PLACEMENT
 set group_place_density 0.60
+
+# FINAL
+# M8 and M9 carry the supply alone. The platform gives them no resistance, which
+# stops the supply analysis, so they take the extraction rules' values.
+set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # SCAN
 # Chains 0 to 2 shift on core_clk and chain 3 on cfg_clk. The divider and the reset

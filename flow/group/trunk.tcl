@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     set buffer [odb::dbInst_create $block $buffer_master $name]
     [$block findRegion station[expr {$column - 1}]] addInst $buffer
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block trunknet${column}_$chains]
     [$buffer findITerm Y] connect $net
     foreach iterm [dict get $by_column $column] {
       $iterm disconnect
@@ -91,6 +91,7 @@ puts "Trunk: $chains chains, [expr {$chains * ($columns - 1)}] buffers"
 set trunk_nets [get_nets -of_objects [get_pins -of_objects [get_cells trunk*]]]
 set drop_nets [get_nets -of_objects [get_pins {u_tile*/xin_*}]]
 source $::env(FLOW_LAYER_HOOK)
+keep_to_layers $trunk_layers [concat $trunk_nets $drop_nets]
 
 # Repair leaves the repeaters and the segments that they drive as they are. Left
 # free, it sizes the repeaters down for area and then splits most segments with

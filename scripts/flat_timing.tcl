@@ -1,0 +1,145 @@
+source flow/group/settings.tcl
+
+proc input {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+set mode [input FLAT_MODE func]
+set corner [input FLAT_CORNER SS]
+set group_netlist [input FLAT_GROUP_NETLIST build/agu_group/final.v]
+set group_spef [input FLAT_GROUP_SPEF build/agu_group/final.spef]
+set tile_netlist [input FLAT_TILE_NETLIST build/agu_tile/final.v]
+set tile_spef [input FLAT_TILE_SPEF build/agu_tile/final.spef]
+set tile_count 8
+set_thread_count [input FLAT_THREADS 8]
+
+# INPUTS
+# A missing or empty file stops the run before anything is read.
+foreach file [list $group_netlist $group_spef $tile_netlist $tile_spef] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    puts stderr "flat timing: no input $file"
+    exit 1
+  }
+}
+if {$mode ni {func shift} || $corner ni {SS FF}} {
+  puts stderr "flat timing: mode $mode at corner $corner is not one of func or shift at SS or FF"
+  exit 1
+}
+
+# DESIGN
+# One corner a session, as the sign-off reads it: with several loaded, generated
+# clocks take latencies that mix the corners.
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+read_verilog $tile_netlist
+read_verilog $group_netlist
+link_design agu_group
+
+# PARASITICS
+# Each level's own extraction, the tiles' at each copy.
+read_spef $group_spef
+for {set index 0} {$index < $tile_count} {incr index} {
+  read_spef -path u_tile$index $tile_spef
+}
+
+# CONSTRAINTS
+# The group's constraints of the mode, with the budgets counted from the mean arrival
+# of every register, the tiles' included.
+set ::clock_tree_built 1
+read_sdc constraints/agu_group_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# SLACK
+# Setup at the slow corner, hold at both.
+set checks [expr {$corner eq "SS" ? {max min} : {min}}]
+foreach kind $checks {
+  set failing [llength [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  with_output_to_variable worst { report_worst_slack -$kind -digits 1 }
+  with_output_to_variable total { report_tns -$kind -digits 1 }
+  regexp {(-?[0-9.]+)\s*$} [string trim $worst] -> worst
+  regexp {(-?[0-9.]+)\s*$} [string trim $total] -> total
+  puts [format "%s %s %s: WNS %s ps, TNS %s ps, %d endpoints failing" \
+    $mode $corner [dict get {max setup min hold} $kind] $worst $total $failing]
+}
+foreach kind $checks {
+  report_checks -path_delay $kind -group_path_count 3 -format end -digits 1
+}
+
+# CLOCK ARRIVALS
+# The clock pin of every register and SRAM, midway between early and late. Each
+# tile's registers and each SRAM are listed, and core_clk's skew takes in every
+# register of the block with the port registers. The divider makes cfg_clk and is
+# no sink of the tree.
+proc arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {![regexp {\((core_clk|cfg_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return {}
+  }
+  list $clock [expr {($early + $late) / 2}]
+}
+
+proc spread {name times} {
+  set least [tcl::mathfunc::min {*}$times]
+  set most [tcl::mathfunc::max {*}$times]
+  puts [format "  %-40s %6d  %6.1f  %6.1f  %6.1f  %6.1f" $name [llength $times] $least \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $most [expr {$most - $least}]]
+}
+
+set times [dict create]
+foreach pin [all_registers -clock_pins] {
+  set found [arrival $pin]
+  set cell [get_cells -of_objects $pin]
+  if {![llength $found] || [get_full_name $cell] eq $divider_register} {
+    continue
+  }
+  lassign $found clock time
+  if {[regexp {^u_tile(\d+)/} [get_full_name $pin] -> index]} {
+    dict lappend times "tile $index $clock" $time
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      dict lappend times "sram [get_full_name $cell]" $time
+    }
+  } else {
+    set part [expr {[regexp {^u_(ingress|sync)\.} [get_full_name $pin]] ? "ingress bay" : "group"}]
+    dict lappend times "$part $clock" $time
+    if {$clock eq "core_clk"} {
+      dict lappend times "group registers core_clk" $time
+    }
+  }
+  dict lappend times "all $clock" $time
+}
+
+# Each station against the ingress registers of its north and south tiles.
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set columns [expr {$tile_count / 2}]
+for {set column 0} {$column < $columns} {incr column} {
+  set ingress {}
+  foreach index [list $column [expr {$column + $columns}]] {
+    foreach pin [get_pins -of_objects [get_cells u_tile$index/u_ingress.*] -filter "is_register_clock"] {
+      lappend ingress [lindex [arrival $pin] 1]
+    }
+  }
+  set station [lmap pin [get_pins -of_objects [get_cells u_station$column.*] -filter "is_register_clock"] {
+    lindex [arrival $pin] 1
+  }]
+  puts [format "%s %s station %d: %.1f ps after its tiles' ingress registers (%.1f against %.1f)" $mode $corner \
+    $column [expr {[mean_of $station] - [mean_of $ingress]}] [mean_of $station] [mean_of $ingress]]
+}
+
+puts "$mode $corner clock arrivals (ps): count, least, mean, most, spread"
+foreach key [lsort -dictionary [dict keys $times]] {
+  spread $key [dict get $times $key]
+}
+
+set core [dict get $times "all core_clk"]
+set own [dict get $times "group registers core_clk"]
+set bay [dict get $times "ingress bay core_clk"]
+set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+set least [tcl::mathfunc::min {*}$core]
+set most [tcl::mathfunc::max {*}$core]
+puts [format "%s %s core_clk: insertion %.1f to %.1f, skew %.1f with the port registers, which lie %.1f to %.1f from the group's mean %.1f" \
+  $mode $corner $least $most [expr {$most - $least}] \
+  [expr {[tcl::mathfunc::min {*}$bay] - $mean}] [expr {[tcl::mathfunc::max {*}$bay] - $mean}] $mean]
+exit 0
