@@ -47,3 +47,10 @@ equivalence_job = sed -e "s|@TOP@|$(1)|g; s|@LIBRARIES@|$(call yaml_list,$(2))|;
 # $(call equivalence_check,folder): only exit 0 is a pass.
 equivalence_check = cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
   tail -3 run.log; exit $$status
+
+# SIMULATION
+SIM := poppy
+
+# $(call simulate_netlist,top,cell libraries,files,plusargs): four-state, every
+# register starting unknown, with the cells' timing off.
+simulate_netlist = $(SIM) sim --top $(1) -nospecify --timescale 1ns/1ps $(foreach lib,$(2),-v $(lib)) $(3) $(4)
