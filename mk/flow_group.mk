@@ -151,12 +151,17 @@ TILE_FLAT := build/agu_tile/final.v build/agu_tile/final.odb
 $(GROUP_BUILD)/flat_%.log: $(GROUP_BUILD)/final.v $(GROUP_BUILD)/final.spef $(TILE_FLAT) scripts/flat_timing.tcl \
   $(GROUP_SDC_ALL) flow/settings.tcl flow/group/settings.tcl
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_GROUP_NETLIST=$(GROUP_BUILD)/final.v FLAT_GROUP_SPEF=$(GROUP_BUILD)/final.spef \
 	  $(call place_and_route,scripts/flat_timing.tcl) > $@.new 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ]; then tail -5 $@.new; exit $$status; fi; mv $@.new $@
 
 group-flat-timing: $(GROUP_FLAT_RUNS:%=$(GROUP_BUILD)/flat_%.log)
 	@grep -h "WNS\|core_clk: insertion" $^
 
-# The script must refuse a run without the tiles' parasitics.
-group-flat-timing-fails: $(GROUP_BUILD)/final.v
+# The script must refuse a run without the tiles' parasitics, and fail a run whose
+# constraints leave setup unmet (tests/cases/flat_tight.sdc).
+group-flat-timing-fails: $(GROUP_BUILD)/final.v $(GROUP_BUILD)/final.spef $(TILE_FLAT)
 	! FLAT_TILE_SPEF=$(GROUP_BUILD)/no_tile.spef $(call place_and_route,scripts/flat_timing.tcl)
+	! FLAT_EXTRA_SDC=tests/cases/flat_tight.sdc $(call place_and_route,scripts/flat_timing.tcl) \
+	  > $(GROUP_BUILD)/flat_tight.log 2>&1
+	grep "flat timing: func SS fails setup" $(GROUP_BUILD)/flat_tight.log

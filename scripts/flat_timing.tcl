@@ -48,11 +48,16 @@ for {set index 0} {$index < $tile_count} {incr index} {
 # of every register, the tiles' included.
 set ::clock_tree_built 1
 read_sdc constraints/agu_group_$mode.sdc
+set extra_sdc [input FLAT_EXTRA_SDC ""]
+if {$extra_sdc ne ""} {
+  read_sdc $extra_sdc
+}
 set_propagated_clock [all_clocks]
 
 # SLACK
 # Setup at the slow corner, hold at both.
 set checks [expr {$corner eq "SS" ? {max min} : {min}}]
+set missed {}
 foreach kind $checks {
   set failing [llength [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
   with_output_to_variable worst { report_worst_slack -$kind -digits 1 }
@@ -61,6 +66,9 @@ foreach kind $checks {
   regexp {(-?[0-9.]+)\s*$} [string trim $total] -> total
   puts [format "%s %s %s: WNS %s ps, TNS %s ps, %d endpoints failing" \
     $mode $corner [dict get {max setup min hold} $kind] $worst $total $failing]
+  if {$failing > 0} {
+    lappend missed [dict get {max setup min hold} $kind]
+  }
 }
 foreach kind $checks {
   report_checks -path_delay $kind -group_path_count 3 -format end -digits 1
@@ -142,4 +150,11 @@ set most [tcl::mathfunc::max {*}$core]
 puts [format "%s %s core_clk: insertion %.1f to %.1f, skew %.1f with the port registers, which lie %.1f to %.1f from the group's mean %.1f" \
   $mode $corner $least $most [expr {$most - $least}] \
   [expr {[tcl::mathfunc::min {*}$bay] - $mean}] [expr {[tcl::mathfunc::max {*}$bay] - $mean}] $mean]
+
+# VERDICT
+if {[llength $missed]} {
+  puts "flat timing: $mode $corner fails [join $missed { and }]"
+  exit 1
+}
+puts "flat timing: $mode $corner met"
 exit 0
