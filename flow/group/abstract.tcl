@@ -1,0 +1,64 @@
+source flow/group/settings.tcl
+
+set corner $::env(ABSTRACT_CORNER)
+set out $::env(ABSTRACT_OUT)
+file mkdir $out
+set_thread_count $::env(ABSTRACT_THREADS)
+
+# LIBRARIES
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output and hide hold misses above the group. The SRAMs sit
+# inside the tiles, so the group reads the cell libraries and the tile's view.
+set cell_libs [lrange [corner_libs $corner] 0 end-[llength $macro_libs]]
+set tile_lib [file join $::env(ABSTRACT_TILE_VIEWS) agu_tile_$corner.lib]
+foreach lib [concat $cell_libs [list $tile_lib]] {
+  read_liberty $lib
+}
+
+# DESIGN
+# The routed database holds the tile's abstract from the flow's own run.
+read_db $::env(ABSTRACT_DB)
+if {[[ord::get_db] findMaster $tile_master] eq "NULL"} {
+  error "the database has no $tile_master master"
+}
+source [file join $platform_dir setRC.tcl]
+
+# PARASITICS
+# The same extraction as the final stage, with its resistance for M8 and M9.
+foreach {layer resistance} $supply_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set spef [file join $out agu_group_$corner.spef]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $spef
+read_spef $spef
+file delete $spef
+
+# CONSTRAINTS
+# The model is written from a copy of the functional constraints without
+# set_driving_cell, which would count the clock port's driver into every arc.
+# They are read after the parasitics, so that the port budgets count from the
+# mean arrival on the extracted wires.
+set channel [open $::env(ABSTRACT_SDC)]
+set lines [split [read $channel] \n]
+close $channel
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+set sdc [file join $out agu_group_func_undriven.sdc]
+set channel [open $sdc w]
+puts $channel "set group_mode func"
+puts $channel [join $kept \n]
+close $channel
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# SLACK
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# VIEWS
+write_timing_model -library_name agu_group_$corner -cell_name agu_group [file join $out agu_group_$corner.lib]
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers [file join $out agu_group.lef]
+}
