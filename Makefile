@@ -8,3 +8,6 @@ include mk/flow.mk
 include mk/flow_group.mk
 include mk/model.mk
 include mk/signoff.mk
+include mk/targets.mk
+include mk/reset.mk
+include mk/handoff.mk
