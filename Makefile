@@ -10,4 +10,5 @@ include mk/model.mk
 include mk/signoff.mk
 include mk/targets.mk
 include mk/reset.mk
+include mk/scan.mk
 include mk/handoff.mk
