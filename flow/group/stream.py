@@ -39,16 +39,25 @@ layout.read(os.environ["LAYOUT_DEF"], options)
 
 # The tile's GDS brings its own copies of the kit cells, which the reader renames. Its
 # instances go back to the kit's cell of the same name, so every kit cell appears once.
+# Changing an instance in place moves the others in its cell, so each parent's
+# instances of the copy are taken out as plain arrays, and put back on the kit's cell
+# once the copy and its instances are deleted.
 kit_cells = {cell.name for library in libraries[:-1] for cell in library.each_cell()}
 merged = 0
 for cell in list(layout.each_cell()):
     match = re.fullmatch(r"(.+)\$\d+", cell.name)
     if not match or match.group(1) not in kit_cells or not layout.has_cell(match.group(1)):
         continue
-    original = layout.cell(match.group(1))
-    for instance in list(cell.each_parent_inst()):
-        instance.inst().cell_index = original.cell_index()
+    original = layout.cell(match.group(1)).cell_index()
+    copies = []
+    for parent in {instance.parent_cell_index() for instance in cell.each_parent_inst()}:
+        for instance in layout.cell(parent).each_inst():
+            if instance.cell_index == cell.cell_index():
+                copies.append((parent, instance.cell_inst.dup(), instance.prop_id))
     layout.delete_cell(cell.cell_index())
+    for parent, array, properties in copies:
+        array.cell_index = original
+        layout.cell(parent).insert(array, properties)
     merged += 1
 
 # CHECKS
@@ -56,6 +65,9 @@ top = layout.top_cell()
 tile_cells = [instance.cell for instance in top.each_inst() if instance.cell.name == tile]
 if len(tile_cells) != 8 or any(cell.is_empty() for cell in tile_cells):
     sys.exit(f"expected eight tiles with their layout, found {len(tile_cells)}")
+drawn = libraries[-1].top_cell().child_instances()
+if tile_cells[0].child_instances() != drawn:
+    sys.exit(f"the tile holds {tile_cells[0].child_instances()} instances, its own GDS {drawn}")
 sram_masters = set(setting("macro_masters"))
 empty = sorted(cell.name for cell in layout.each_cell()
                if cell.is_empty() and cell.name not in sram_masters)
