@@ -50,11 +50,16 @@ First review
      - The divider was held while both resets were asserted, so the
        ``cfg_clk`` domain never saw its reset at power-on.
      - high
-     - ``cfg_clk`` runs through every reset; the divider is cleared for one
-       core cycle when both resets are first seen asserted.
-     - group bench ``corereset`` (both resets together, one stretched low
-       phase) and every group run's check that no output is unknown after
-       power-on; the netlist four-state run is not written yet
+     - In a joint reset ``cfg_clk`` runs for 8 more cycles, so the cfg
+       domain takes its reset through its own synchronizer, and is then held
+       low until either reset is released. The cfg domain stays in reset for
+       the first three ``cfg_clk`` edges after the hold, which also resets it
+       when it had no clock edge before the hold, as at power-on.
+     - group bench ``corereset`` (both resets together) and the group's
+       four-state reset bench, from power-on and after four running cycles.
+       Both were written for the earlier one-cycle clear and fail on this
+       fix's RTL until they follow the Resets section of the interface note.
+       The routed netlist has not been rebuilt with the fix.
    * - L3
      - A dropped beat left its window one beat short, so it never retired.
      - high

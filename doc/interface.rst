@@ -514,10 +514,9 @@ Resets
 
 Each reset input is asynchronous and active low, and is synchronized inside
 the group in its own domain. Both must be asserted together at power-on for
-at least 8 ``core_clk`` cycles with the clock running. A reset of one domain
-alone lasts at least two cycles of that domain. Whenever both are seen
-asserted together, the divider is cleared for one ``core_clk`` cycle, which
-stretches one low phase of ``cfg_clk_out``.
+at least 12 ``core_clk`` cycles with the clock running. A reset of one domain
+alone lasts at least two cycles of that domain, and ``cfg_clk_out`` keeps
+running through it.
 
 A core reset alone clears the tiles (contexts, window maps, arm queues,
 staging, descriptor valid bits, error registers) and the core half of the
@@ -535,6 +534,32 @@ request that the core half has outstanding completes inside the tile, and its
 response is discarded. The AXI port holds its ready signals low until the
 core half is idle. The group leaves a cfg reset at most 6 ``cfg_clk`` cycles
 after ``cfg_rst_n`` rises.
+
+When both resets are asserted together, the cfg domain first takes its reset
+as in a cfg reset alone, and then ``cfg_clk_out`` stops. Counted from the
+first ``core_clk`` edge that samples both pins low, ``cfg_clk_out`` toggles as
+usual up to the ninth edge after it and is low from the tenth. By then
+``irq`` and the AXI ready and valid outputs are low, and the cfg domain keeps
+that state while the clock is stopped. ``cfg_clk_out`` stays low until a
+``core_clk`` edge samples either pin high, and rises again at the second edge
+after that one. The cfg domain is then held in reset for the first three
+rising edges of ``cfg_clk_out``, and after them follows ``cfg_rst_n`` as in a
+cfg reset alone. When both pins are first sampled high at the same
+``core_clk`` edge, the group leaves the cfg reset exactly 4 ``cfg_clk``
+cycles (8 cycles) after that edge, at the fourth rising edge of
+``cfg_clk_out``. A joint reset that ends before ``cfg_clk_out`` stops leaves
+it running, and each domain leaves its reset as after a reset of that domain
+alone.
+
+In a reset held from power-on every register starts in an unknown state. The
+core domain's outputs hold their reset values (``rdK_req_ready``,
+``rdK_rsp_valid`` and ``sync_req`` low) from the eighth cycle of the reset on.
+``cfg_clk_out`` has no defined phase until it is held low, from the eleventh
+edge of the reset on. The cfg domain gets no defined clock edge before
+``cfg_clk_out`` starts again, so ``irq`` and the AXI outputs are undefined
+until the first rising edge of ``cfg_clk_out`` after the reset, and hold their
+reset values from that edge on. Four-state simulation shows them unknown
+until then.
 
 In the first cycle after a reset ends, a port whose ready is high accepts a
 transfer, which is handled as in any other cycle.

@@ -5,34 +5,59 @@ module agu_clock_div (
   input  logic core_rst_n,    // core_rst_n through a core_clk synchronizer
   input  logic cfg_rst_n,     // cfg_rst_n through a core_clk synchronizer
   output logic cfg_clk,
-  output logic cfg_phase      // cfg_clk is high, so the next core edge is a falling one
+  output logic cfg_phase,     // cfg_clk is high, so the next core edge is a falling one
+  output logic cfg_release    // low holds the cfg domain in reset after a joint reset
 );
 
-  logic both_in_reset;
-  logic both_seen_q;
-  logic divide_run;
-  logic divide_q;
-  logic selected_clk;
+  localparam int HOLD_DELAY = 8;   // core cycles of joint reset before the divider stops
 
-  // POWER-ON CLEAR
+  logic                  both_in_reset;
+  logic [HOLD_DELAY-1:0] joint_q;
+  logic                  divide_hold;
+  logic                  divide_q;
+  logic [1:0]            stretch_q;
+  logic                  selected_clk;
+
+  // JOINT RESET
   assign both_in_reset = !core_rst_n && !cfg_rst_n;
-  assign divide_run = !(both_in_reset && !both_seen_q);
 
+  // HOLD DELAY
+  // cfg_clk runs on for HOLD_DELAY cycles of a joint reset, so that the cfg domain's own
+  // synchronizer asserts its reset and the readies and irq fall before the clock stops.
+  // The delay is a shift register rather than a count, because each stage of a shift
+  // register fed a constant becomes known in four-state simulation.
   always_ff @(posedge core_clk) begin
-    both_seen_q <= both_in_reset;
+    joint_q <= {joint_q[HOLD_DELAY-2:0], both_in_reset};
   end
 
+  assign divide_hold = both_in_reset && &joint_q;
+
   // DIVIDER
-  // The clear is the else branch, so an unknown clear at power-on loads zero in
-  // four-state simulation instead of leaving the divider unknown for good.
+  // The divider stops low until either reset is seen released. One that kept toggling
+  // through a reset held from power-on would stay unknown in four-state simulation, and
+  // so would every register on cfg_clk.
   always_ff @(posedge core_clk) begin
-    if (divide_run)
-      divide_q <= !divide_q;
-    else
+    if (divide_hold)
       divide_q <= 1'b0;
+    else
+      divide_q <= !divide_q;
   end
 
   assign cfg_phase = divide_q;
+
+  // RELEASE STRETCH
+  // The cfg domain's synchronizer gets no clock while the divider stops, and passes only
+  // ones when both pins rise together. The count keeps the cfg domain in reset for the
+  // first three cfg_clk edges after the divider starts again, and moves only at core_clk
+  // edges where cfg_clk does not rise.
+  always_ff @(posedge core_clk) begin
+    if (divide_hold)
+      stretch_q <= 2'd0;
+    else if (divide_q && !cfg_release)
+      stretch_q <= stretch_q + 2'd1;
+  end
+
+  assign cfg_release = stretch_q == 2'd3;
 
   // TEST MUX
   assign selected_clk = scan_mode ? core_clk : divide_q;

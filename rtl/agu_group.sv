@@ -100,6 +100,8 @@ module agu_group (
   logic              core_sync_rst_n;
   logic              cfg_sync_rst_n;
   logic              cfg_seen_rst_n;      // cfg_rst_n through a core_clk synchronizer
+  logic              cfg_release;         // low for the stretch after a joint reset
+  logic              cfg_domain_rst_n;
   logic              cfg_phase;
   logic              scan_unused;
 
@@ -172,7 +174,7 @@ module agu_group (
     .rst_out_n (cfg_sync_rst_n)
   );
 
-  // Only the divider's power-on clear uses this copy.
+  // Only the divider's hold and its release stretch use this copy.
   agu_reset_sync u_cfg_reset_core_sync (
     .clk       (core_clk),
     .rst_in_n  (cfg_rst_n),
@@ -181,15 +183,21 @@ module agu_group (
 
   // CLOCKS
   agu_clock_div u_clock_div (
-    .core_clk   (core_clk),
-    .scan_mode  (scan_mode),
-    .core_rst_n (core_sync_rst_n),
-    .cfg_rst_n  (cfg_seen_rst_n),
-    .cfg_clk    (cfg_clk),
-    .cfg_phase  (cfg_phase)
+    .core_clk    (core_clk),
+    .scan_mode   (scan_mode),
+    .core_rst_n  (core_sync_rst_n),
+    .cfg_rst_n   (cfg_seen_rst_n),
+    .cfg_clk     (cfg_clk),
+    .cfg_phase   (cfg_phase),
+    .cfg_release (cfg_release)
   );
 
   assign cfg_clk_out = cfg_clk;
+
+  // CFG DOMAIN RESET
+  // The stretch comes from core_clk registers that never change at a rising edge of
+  // cfg_clk, so it joins the synchronizer's output as a synchronous path.
+  assign cfg_domain_rst_n = cfg_sync_rst_n && cfg_release;
 
   // INGRESS, E1
   agu_ingress_port u_ingress (
@@ -383,7 +391,7 @@ module agu_group (
   // CONFIGURATION
   agu_axi_slave u_axi (
     .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_sync_rst_n),
+    .cfg_rst_n   (cfg_domain_rst_n),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
     .axi_awaddr  (axi_awaddr),
@@ -417,7 +425,7 @@ module agu_group (
 
   agu_bridge_cfg u_bridge_cfg (
     .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_sync_rst_n),
+    .cfg_rst_n   (cfg_domain_rst_n),
     .fwd_valid   (fwd_valid),
     .fwd_group   (fwd_group),
     .fwd_write   (fwd_write),
@@ -690,6 +698,12 @@ module agu_group (
     if (core_rst_n && !$past(cfg_phase))
       assert ({core_ready, core_linked, link_ack, link_rdata, link_err, status_err} ===
               $past({core_ready, core_linked, link_ack, link_rdata, link_err, status_err}));
+  end
+
+  // Nor does the release stretch.
+  always @(posedge core_clk) begin
+    if (cfg_phase && !$past(cfg_phase))
+      assert (cfg_release === $past(cfg_release));
   end
 
   // GROUP SCAN CHAINS

@@ -54,7 +54,7 @@ reason = "asynchronous reset input, synchronized in the core_clk domain"
 scheme = "reset"
 from = ["cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset input, synchronized in the cfg_clk domain and in the core_clk domain for the divider clear"
+reason = "asynchronous reset input, synchronized in the cfg_clk domain, and in the core_clk domain for the divider hold and the release stretch"
 
 # SCAN
 [[inserted]]
