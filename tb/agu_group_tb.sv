@@ -296,8 +296,12 @@ module agu_group_tb;
   logic        cfg_clk_last = 1'b0;
   bit          divider_check = 0;
   bit          divider_started = 0;
-  bit          divider_stretch_allowed = 0;
-  int          divider_stretches = 0;
+  logic [11:0] joint_history = '0;         // edges that sampled both reset pins low, newest in bit 0
+  bit          divider_held = 0;           // the edge before this one held cfg_clk_out low
+  int          divider_held_edges = 0;
+  longint      cfg_quiet_until = -1;       // cfg outputs low up to this cycle after a hold
+  bit          ready_watch = 0;
+  longint      ready_edge = -1;            // edge that first raised an AXI ready while watched
   logic [7:0]  irq_enable_shadow = '0;
 
   // RANDOM
@@ -1176,14 +1180,35 @@ module agu_group_tb;
       end
     end
 
-    // cfg_clk_out divides core_clk by two; a reset of both domains may stretch one low phase
-    if (divider_check && divider_started && cfg_clk_out === cfg_clk_last) begin
-      if (!divider_stretch_allowed) fail("cfg_clk_out did not toggle on a core_clk edge");
-      else if (cfg_clk_out !== 1'b0) fail("cfg_clk_out held high across a core_clk edge");
-      else divider_stretches++;
+    // DIVIDER
+    // Nine edges in a row that sample both pins low hold cfg_clk_out low from the next edge until
+    // the second edge after one samples a pin high. The value seen here is the previous edge's, so
+    // that edge is held when the history two to ten edges before it is all low.
+    joint_history = {joint_history[10:0], core_rst_n === 1'b0 && cfg_rst_n === 1'b0};
+    divider_held = &joint_history[11:3];
+    if (divider_held) divider_held_edges++;
+    if (divider_check && divider_started) begin
+      if (divider_held && cfg_clk_out !== 1'b0) begin
+        fail($sformatf("cfg_clk_out is %b on an edge that the joint reset holds low", cfg_clk_out));
+      end else if (!divider_held && cfg_clk_out !== !cfg_clk_last) begin
+        fail($sformatf("cfg_clk_out went from %b to %b on a core_clk edge", cfg_clk_last, cfg_clk_out));
+      end
     end
     divider_started = divider_check;
     cfg_clk_last = cfg_clk_out;
+
+    // From the first held edge to the third rising edge of cfg_clk_out after the restart, which is
+    // six edges after the last held one, the cfg domain is in reset.
+    if (divider_held) cfg_quiet_until = cycle + 6;
+    if (powered && cycle <= cfg_quiet_until &&
+        {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq} !== 6'b0) begin
+      fail($sformatf("cfg output not low during the joint reset hold or its release: ready %b%b%b valid %b%b irq %b",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq));
+    end
+    if (ready_watch && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)) begin
+      ready_watch = 0;
+      ready_edge = cycle - 1;
+    end
 
     // The last landing is at edge eight of the last beat, so sync_req may be high from the next edge.
     if (sync_req === 1'b1 && sync_must_be_low && cycle >= sync_low_from) begin
@@ -1193,17 +1218,18 @@ module agu_group_tb;
                                                    cycle < last_beat_edge + 8)) begin
       fail($sformatf("sync_req high before the last landing (last beat sampled at cycle %0d)", last_beat_edge));
     end
-    if (irq === 1'b1 && (irq_must_be_low || (irq_enable_shadow == 0 && cycle > irq_enable_changed + 8))) begin
+    if (powered && irq === 1'b1 &&
+        (irq_must_be_low || (irq_enable_shadow == 0 && cycle > irq_enable_changed + 8))) begin
       fail($sformatf("irq high with no enabled error (enable 0x%02h since cycle %0d)", irq_enable_shadow, irq_enable_changed));
     end
 
     // Once through the synchronizer, a core reset holds the read and AXI readies low.
     if (core_reset_low && cycle >= core_reset_fall + 8) begin
       if (rd_req_ready !== 8'h00) fail($sformatf("rd_req_ready 0x%02h during core reset", rd_req_ready));
-      if (axi_awready || axi_wready || axi_arready) fail("AXI ready high during core reset");
+      if (powered && (axi_awready || axi_wready || axi_arready)) fail("AXI ready high during core reset");
       if (sync_req) fail("sync_req high during core reset");
     end
-    if (cfg_reset_low && cycle >= cfg_reset_fall + 16) begin
+    if (powered && cfg_reset_low && cycle >= cfg_reset_fall + 16) begin
       if (axi_awready || axi_wready || axi_arready) fail("AXI ready high during cfg reset");
       if (axi_bvalid || axi_rvalid) fail("AXI response valid during cfg reset");
       if (irq) fail("irq high during cfg reset");
@@ -1219,10 +1245,10 @@ module agu_group_tb;
     core_reset_fall = cycle;
     cfg_reset_fall = cycle;
 
-    // Registers start in any state, so sync_req and irq are judged only once the reset has acted,
-    // in the same windows as after a later reset of their domains.
+    // Registers start in any state, so sync_req is judged only once the reset has acted, in the
+    // same window as after a later core reset. The cfg domain has no clock edge until
+    // cfg_clk_out restarts, so its outputs are judged only once powered.
     sync_low_from = cycle + 8;
-    irq_enable_changed = cycle + 8;
     wait_cycles(16);
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -1237,35 +1263,51 @@ module agu_group_tb;
     wait_cycles(16);
   endtask
 
-  task automatic assert_core_reset();
-    @(negedge core_clk);
+  function automatic void lower_core_reset();
     core_rst_n = 1'b0;
     core_reset_low = 1;
     core_reset_fall = cycle;
     if (!sync_must_be_low) sync_low_from = cycle + 8;
     sync_must_be_low = 1;
-  endtask
+  endfunction
 
-  task automatic release_core_reset();
-    @(negedge core_clk);
+  function automatic void raise_core_reset();
     core_rst_n = 1'b1;
     core_reset_low = 0;
     core_reset_rise = cycle;
-  endtask
+  endfunction
 
-  task automatic assert_cfg_reset();
-    @(negedge core_clk);
+  function automatic void lower_cfg_reset();
     cfg_rst_n = 1'b0;
     cfg_reset_low = 1;
     cfg_reset_fall = cycle;
-  endtask
+  endfunction
 
-  task automatic release_cfg_reset();
-    @(negedge core_clk);
+  function automatic void raise_cfg_reset();
     cfg_rst_n = 1'b1;
     cfg_reset_low = 0;
     cfg_reset_rise = cycle;
     irq_enable_shadow = 0;
+  endfunction
+
+  task automatic assert_core_reset();
+    @(negedge core_clk);
+    lower_core_reset();
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    raise_core_reset();
+  endtask
+
+  task automatic assert_cfg_reset();
+    @(negedge core_clk);
+    lower_cfg_reset();
+  endtask
+
+  task automatic release_cfg_reset();
+    @(negedge core_clk);
+    raise_cfg_reset();
   endtask
 
   function automatic int free_slot();
@@ -1771,23 +1813,74 @@ module agu_group_tb;
       axi_expect(tile_address(4, STATUS), 32'h1, 32'h007f_0f01);
     end
 
-    // both resets together, as at power-on: one low phase of cfg_clk_out may stretch
-    divider_stretches = 0;
-    divider_stretch_allowed = 1;
-    assert_cfg_reset();
-    assert_core_reset();
-    wait_cycles(12);
-    release_core_reset();
-    release_cfg_reset();
-    wait_cycles(20);
-    divider_stretch_allowed = 0;
-    if (divider_stretches > 1) fail($sformatf("cfg_clk_out stretched %0d times for one reset of both domains",
-                                              divider_stretches));
-    $display("corereset: cfg_clk_out stretched %0d low phase(s) for the reset of both domains", divider_stretches);
-    axi_expect(IRQ_ENABLE, 32'h0);
+    // both resets together, released at one edge, one after the other, or before the divider stops
+    joint_reset(0, 20, 0, 0);
+    joint_reset(1, 12, 0, 1);
+    joint_reset(0, 12, 0, 20);
+    joint_reset(0, 12, 30, 0);
+    joint_reset(0, 9, 0, 0);
+    joint_reset(0, 8, 0, 0);
     axi_write(IRQ_ENABLE, 32'hff, OKAY);
     run_exchange(2, 160, 1024, 1, elements, span);
     if (elements != 32 * span) fail("corereset: the exchange after the reset of both domains did not land in full");
+  endtask
+
+  // JOINT RESET
+  // cfg_rst_n falls cfg_lead edges before core_rst_n, and then both pins are sampled low at
+  // `edges` edges. Each pin rises its lag in edges after the first one to rise. A read of
+  // IRQ_ENABLE waits from the start, so the first AXI ready shows when the cfg domain is out of
+  // reset and the core half is idle.
+  task automatic joint_reset(int cfg_lead, int edges, int core_lag, int cfg_lag);
+    longint first_high;
+    int     held_expected;
+    longint exit_low;
+    longint exit_high;
+
+    axi_write(IRQ_ENABLE, 32'h0000_005a, OKAY);
+    wait_cycles(10);
+    @(negedge core_clk);
+    lower_cfg_reset();
+    repeat (cfg_lead) @(negedge core_clk);
+    lower_core_reset();
+    divider_held_edges = 0;
+    fork
+      axi_expect(IRQ_ENABLE, 32'h0);
+      begin
+        repeat (edges) @(negedge core_clk);
+        first_high = cycle + 1;
+        ready_edge = -1;
+        ready_watch = 1;
+        for (int lag = 0; lag <= core_lag || lag <= cfg_lag; lag++) begin
+          if (lag > 0) @(negedge core_clk);
+          if (lag == core_lag) raise_core_reset();
+          if (lag == cfg_lag) raise_cfg_reset();
+        end
+      end
+    join
+    wait_cycles(10);
+
+    // The divider holds from the tenth edge after the first joint sample to the first edge after
+    // a pin is sampled high, which is none for a reset of eight edges or fewer.
+    held_expected = (edges > 8) ? edges - 8 : 0;
+    if (divider_held_edges != held_expected) begin
+      fail($sformatf("joint reset of %0d edges held cfg_clk_out low at %0d edges, expected %0d", edges,
+                     divider_held_edges, held_expected));
+    end
+
+    // After a hold the cfg domain is in reset for three cfg_clk_out rising edges, and then follows
+    // cfg_rst_n. Released at one edge, it is out at exactly the eighth edge. The readies also wait
+    // for a core reset that lasts longer, with the same allowance as after a core reset alone.
+    exit_low = (held_expected > 0) ? first_high + 8 : first_high;
+    exit_high = cfg_reset_rise + 12;
+    if (exit_high < exit_low) exit_high = exit_low;
+    if (held_expected > 0 && core_lag == 0 && cfg_lag == 0) exit_high = exit_low;
+    if (core_reset_rise > cfg_reset_rise && exit_high < core_reset_rise + 24) exit_high = core_reset_rise + 24;
+    if (ready_edge < exit_low || ready_edge > exit_high) begin
+      fail($sformatf("joint reset of %0d edges, lags core %0d cfg %0d: first AXI ready at edge %0d, expected %0d to %0d",
+                     edges, core_lag, cfg_lag, ready_edge, exit_low, exit_high));
+    end
+    $display("corereset: joint reset of %0d edges, lags core %0d cfg %0d: cfg_clk_out held %0d edges, ready at %0d",
+             edges, core_lag, cfg_lag, divider_held_edges, ready_edge - first_high);
   endtask
 
   task automatic test_sync();

@@ -2,11 +2,13 @@
 
 module reset_x_group_tb;
 
-  localparam int RESET_CYCLES = 16;
-  localparam int RESET_SETTLE = 8;                // the specification's shortest power-on reset
+  localparam int RESET_CYCLES = 12;               // the specification's shortest power-on reset
+  localparam int RESET_SETTLE = 8;                // core outputs at their reset values from this cycle
+  localparam int CLOCK_HELD   = 11;               // cfg_clk_out held low from this cycle
   localparam int RUN_CYCLES   = 24;
-  localparam int CORE_EXIT    = 6;                // exit bounds after release, in core_clk cycles
-  localparam int CFG_EXIT     = 12;
+  localparam int CORE_EXIT    = 6;                // in core_clk cycles after release
+  localparam int CFG_START    = 3;                // first rising edge of cfg_clk_out after release
+  localparam int CFG_EXIT     = 9;                // the fourth, where the cfg domain leaves reset
   localparam int CONTROLS     = 28;
 
   // CLOCK
@@ -135,57 +137,86 @@ module reset_x_group_tb;
   );
 
   // CONTROL OUTPUTS
-  // Values are 0, 1, or "-" where the specification states none. The value
-  // after reset is checked from the exit bound of the output's domain on. The
-  // data outputs (axi_rdata, rdK_rsp_data, scan_out) are left out, since only the
-  // valid beside them gives them meaning.
+  // Values are 0, 1, or "-" where the specification states none, which must still be known. Each
+  // domain's outputs may be unknown until its reset has acted. Core outputs hold their reset
+  // values from RESET_SETTLE and their idle values from the exit bound. The cfg domain gets its
+  // first clock edge at the restart of cfg_clk_out, so its outputs are checked from there, at
+  // their reset values until it leaves reset. The data outputs (axi_rdata, rdK_rsp_data,
+  // scan_out) are left out, since only the valid beside them gives them meaning.
+  typedef enum {CORE, CFG, CLOCK} domain_t;
+
   logic [CONTROLS-1:0] control;
   string               control_name [CONTROLS];
+  domain_t             domain       [CONTROLS];
   string               in_reset     [CONTROLS];
   string               after_reset  [CONTROLS];
-  int                  after_from   [CONTROLS];
 
   assign control = {rd_rsp_valid, rd_req_ready, axi_rresp, axi_rvalid, axi_arready, axi_bresp, axi_bvalid,
                     axi_wready, axi_awready, irq, cfg_clk_out, sync_req};
 
-  task automatic describe(input int index, input string name, input string reset_value, input string idle_value,
-                          input int idle_from);
+  task automatic describe(input int index, input string name, input domain_t source, input string reset_value,
+                          input string idle_value);
     control_name[index] = name;
+    domain[index]       = source;
     in_reset[index]     = reset_value;
     after_reset[index]  = idle_value;
-    after_from[index]   = idle_from;
   endtask
 
   initial begin
-    describe(0, "sync_req", "0", "0", CORE_EXIT);
-    describe(1, "cfg_clk_out", "-", "-", 0);
-    describe(2, "irq", "0", "0", CFG_EXIT);
-    describe(3, "axi_awready", "0", "-", CFG_EXIT);
-    describe(4, "axi_wready", "0", "-", CFG_EXIT);
-    describe(5, "axi_bvalid", "0", "0", CFG_EXIT);
-    describe(6, "axi_bresp[0]", "-", "-", CFG_EXIT);
-    describe(7, "axi_bresp[1]", "-", "-", CFG_EXIT);
-    describe(8, "axi_arready", "0", "-", CFG_EXIT);
-    describe(9, "axi_rvalid", "0", "0", CFG_EXIT);
-    describe(10, "axi_rresp[0]", "-", "-", CFG_EXIT);
-    describe(11, "axi_rresp[1]", "-", "-", CFG_EXIT);
+    describe(0, "sync_req", CORE, "0", "0");
+    describe(1, "cfg_clk_out", CLOCK, "0", "-");
+    describe(2, "irq", CFG, "0", "0");
+    describe(3, "axi_awready", CFG, "0", "-");
+    describe(4, "axi_wready", CFG, "0", "-");
+    describe(5, "axi_bvalid", CFG, "0", "0");
+    describe(6, "axi_bresp[0]", CFG, "-", "-");
+    describe(7, "axi_bresp[1]", CFG, "-", "-");
+    describe(8, "axi_arready", CFG, "0", "-");
+    describe(9, "axi_rvalid", CFG, "0", "0");
+    describe(10, "axi_rresp[0]", CFG, "-", "-");
+    describe(11, "axi_rresp[1]", CFG, "-", "-");
     for (int k = 0; k < 8; k++) begin
-      describe(12 + k, $sformatf("rd%0d_req_ready", k), "0", "1", CORE_EXIT);
-      describe(20 + k, $sformatf("rd%0d_rsp_valid", k), "0", "0", CORE_EXIT);
+      describe(12 + k, $sformatf("rd%0d_req_ready", k), CORE, "0", "1");
+      describe(20 + k, $sformatf("rd%0d_rsp_valid", k), CORE, "0", "0");
     end
   end
+
+  // Expected value at a cycle, or "?" where the output may still be unknown. cfg_clk_out is low
+  // from CLOCK_HELD to the restart and then toggles on every core_clk edge.
+  function automatic string expected_value(input int index, input int cycle);
+    int after;
+
+    after = cycle - RESET_CYCLES;
+    case (domain[index])
+      CORE: begin
+        if (cycle < RESET_SETTLE) return "?";
+        if (after <= 0) return in_reset[index];
+        return (after >= CORE_EXIT) ? after_reset[index] : "-";
+      end
+      CFG: begin
+        if (after < CFG_START) return "?";
+        return (after >= CFG_EXIT) ? after_reset[index] : in_reset[index];
+      end
+      default: begin
+        if (cycle < CLOCK_HELD) return "?";
+        if (after < CFG_START) return in_reset[index];
+        return ((after - CFG_START) % 2 == 0) ? "1" : "0";
+      end
+    endcase
+  endfunction
 
   // CHECKS
   logic [CONTROLS-1:0] unknown_mask = '0;
   int                  failures     = 0;
 
-  task automatic check_controls(input logic in_reset_phase, input int cycle);
+  task automatic check_controls(input int cycle);
     string phase;
     string expected;
 
-    phase = in_reset_phase ? "in reset" : "after reset";
+    phase = (cycle <= RESET_CYCLES) ? "in reset" : "after reset";
     for (int i = 0; i < CONTROLS; i++) begin
-      expected = in_reset_phase ? in_reset[i] : (cycle >= after_from[i]) ? after_reset[i] : "-";
+      expected = expected_value(i, cycle);
+      if (expected == "?") continue;
       if ($isunknown(control[i])) begin
         if (!unknown_mask[i])
           $error("reset x: %s is %b %s, cycle %0d", control_name[i], control[i], phase, cycle);
@@ -231,10 +262,7 @@ module reset_x_group_tb;
       core_rst_n = !(cycle >= 0 && cycle < RESET_CYCLES);
       cfg_rst_n  = !(cycle >= 0 && cycle < RESET_CYCLES);
       #0.5;
-      if (cycle > RESET_SETTLE && cycle <= RESET_CYCLES)
-        check_controls(1'b1, cycle);
-      else if (cycle > RESET_CYCLES)
-        check_controls(1'b0, cycle - RESET_CYCLES);
+      check_controls(cycle);
     end
 
     known = CONTROLS - $countones(unknown_mask);
