@@ -113,6 +113,7 @@ The AXI4-Lite port has ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``,
 ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``,
 ``axi_arready``, ``axi_araddr[15:0]``, ``axi_rvalid``, ``axi_rready``,
 ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. It has no protection signals.
+Every register is a 32-bit word, so address bits 1:0 are ignored.
 
 Ports of the tile
 -----------------

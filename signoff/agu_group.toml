@@ -56,6 +56,12 @@ from = ["cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset input, synchronized in the cfg_clk domain, and in the core_clk domain for the divider hold and the release stretch"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset bits of both AXI4-Lite addresses are ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
