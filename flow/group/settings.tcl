@@ -59,8 +59,11 @@ set m89_cut_pitch 0.114
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
-set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+# M8 and M9 carry only the supply. At a 21.6 um pitch the drop with each tile drawing
+# its own run's power was 3.5%, most of it along M8 to the tiles' middles, so they
+# stand at half that pitch.
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 4.0}
 
 # CLOCK TREE
 # The hand-built part of the tree and the divider path take the fastest threshold
