@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/group/settings.tcl
 
 set database $::env(ABSTRACT_DB)
 set corner $::env(ABSTRACT_CORNER)
@@ -62,5 +62,44 @@ close $channel
 # VIEWS
 write_timing_model -library_name agu_tile_$corner -cell_name agu_tile [file join $out agu_tile_$corner.lib]
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers [file join $out agu_tile.lef]
+  set lef [file join $out agu_tile.lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # SUPPLY PIN SEGMENTS
+  # The group's drop analysis puts a block's current at the middle of each of its
+  # supply shapes. Given as whole 174 um straps, a tile's 93 mA all came in on the
+  # column at the tile's middle, and the group read 2.46% where the same grid reads
+  # 0.18% with the current along the straps. Each strap is therefore written as
+  # segments one group M7 pitch long, which cover exactly the same metal.
+  set supply_pin_segment [dict get $strap_m7 pitch]
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set written {}
+  set supply 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} {
+      set supply 1
+    } elseif {[regexp {^\s*END (VDD|VSS)\s*$} $line]} {
+      set supply 0
+    }
+    if {!$supply || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+      lappend written $line
+      continue
+    }
+    set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+    set start [expr {$horizontal ? $x1 : $y1}]
+    set end [expr {$horizontal ? $x2 : $y2}]
+    for {set from $start} {$from < $end - 1e-6} {set from [expr {$from + $supply_pin_segment}]} {
+      set to [expr {min($from + $supply_pin_segment, $end)}]
+      if {$horizontal} {
+        lappend written [format "%sRECT %.3f %s %.3f %s ;" $indent $from $y1 $to $y2]
+      } else {
+        lappend written [format "%sRECT %s %.3f %s %.3f ;" $indent $x1 $from $x2 $to]
+      }
+    }
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $written \n]
+  close $channel
 }

@@ -37,7 +37,7 @@ endef
 
 # TILE VIEWS
 # One session a corner, so that each view keeps its own clock-to-output times.
-$(TILE_VIEWS)/abstract.sum: $(TILE_FINAL) flow/tile_abstract.tcl flow/settings.tcl \
+$(TILE_VIEWS)/abstract.sum: $(TILE_FINAL) flow/tile_abstract.tcl flow/settings.tcl flow/group/settings.tcl \
   constraints/agu_tile.sdc /opt/signoff/sdc.tcl FORCE
 	$(content_stamp)
 
