@@ -3,8 +3,9 @@ Runs
 
 Each row is a run that decided something; its record has the paths or
 report lines, the diagnosis and the fix. WNS and hold are the worst setup
-slack at SS and hold slack at FF, func mode. Area is the placed standard-cell
-area without taps and fill.
+slack at SS and hold slack at FF, func mode, on each level's own views
+unless marked flat. DRC is the detailed router's count; the deck's result
+is in each record. Area is the standard-cell area without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +70,76 @@ area without taps and fill.
      - 
      - 
      - 
+   * - R06
+     - tile
+     - 9cc2222
+     - whole sign-off, SIGNOFF PASS
+     - +64.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,481
+   * - R06
+     - group
+     - 9cc2222
+     - whole sign-off, failed structure, ir, drc, lvs
+     - +26.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,822
+   * - R07
+     - group
+     - 05cb8e5 with delay cells
+     - final stage, stopped on 9 slew misses
+     - +6.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2,584
+   * - R08
+     - group
+     - 5c11ad3, c3947e8
+     - RTL, bench, mutants, four-state reset
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R09
+     - group
+     - 28754a3
+     - whole sign-off, failed ir, stopped in drc
+     - +8.9
+     - 0
+     - +3.2 (flat +6.2)
+     - 0
+     - 0
+     - 2,859
+   * - R10
+     - group
+     - 08aac7c
+     - whole sign-off, failed levels
+     - +14.7
+     - 0
+     - +10.4 (flat +6.2)
+     - 0
+     - 0
+     - 2,859
+   * - R11
+     - both
+     - 08aac7c
+     - tile whole sign-off again; group levels, power and ir
+     - +64.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,481
    * - CI trial
      - both
      - f864180
@@ -85,3 +156,9 @@ The CI trial ran ``.ci/run`` on a clean clone with an empty home in 21 min
 check passed 57 items and failed its deliberate bad case, the synthesized
 and placed tile netlists were proved equal to the RTL, and the early checks
 of both levels passed.
+
+Three later CI trials ran ``.ci/run`` the same way: at 9cc2222 in 25 min
+14 s, at 28754a3 in 24 min 36 s, and at 16ed686 in 23 min 37 s, each ending
+with ``ci: 10 passed, 0 failed``. The CI set of these trials also holds
+coverage at both levels and the target script's bad cases, and the group's
+early check waits for the routed tile's views.

@@ -9,50 +9,96 @@ window's three-dimensional descriptor and writes four 64-bit elements a cycle
 into eight landing banks, which the tile core reads through a 128-bit port.
 Configuration is an AXI4-Lite register block at 500 MHz.
 
-![agu_tile, routed (run R04)](doc/agu_tile_final.png)
+![agu_group, routed, with its eight tiles (run R09)](doc/agu_group_final.png)
 
 ## Status
 
-The design is **not signed off**. The tile is routed and has had one whole
-sign-off run (R04, a clean clone of commit 5d13ce0), in which 26 checks pass
-and mutants and record fail; the mutant miss has since been answered by
-better tests (R05). The group is placed (R02); its clock tree,
-routing, GDS and whole run are open, as are `make signoff`, the hand-off
-views (GDS, LEF, Liberty, netlist, SPEF, SDC) and RTL freeze. Open items stand
-in `signoff/pending`.
-Each figure below names its run; `runs/runs.rst` gives the commit.
+The design is **not signed off**. The tile passes its whole sign-off run
+(`SIGNOFF PASS agu_tile`, runs R06 and R11; its RTL, flow and layout are
+unchanged since commit 9cc2222, but for a GDS streamed again). The group has
+a GDS with its eight tiles, and its last whole run (R10, commit 08aac7c)
+passed 28 checks and failed `levels`, because the tile's GDS had been
+streamed again after the tile's own run; that run also took the tiles at
+0 mW in its drop analysis. After the tile was judged again on that GDS,
+`levels`, `power` and `ir` were run again alone (R11), and all three pass,
+with each tile at its own run's 64.8 mW and a drop of 0.64%. A whole group
+run on these files, which alone could give `SIGNOFF PASS`, was not made in
+this pass. Flat timing across both levels closes in both modes at SS and FF,
+and the project's own checks (scan shift through all 52 chains, four-state
+reset at both levels, the block targets) pass on the layouts of commit
+28754a3 (run R09), which commit 08aac7c leaves unchanged but for the tile's
+LEF. The RTL is frozen at commit 5c11ad3. `make signoff` is written but has
+not been run from a clean checkout as one command; each of its steps was run
+on its own. Open items stand in `signoff/pending`, and the list below gives
+the weaknesses that are known.
+
+Each figure names its run; `runs/runs.rst` gives the commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | tile setup +64.5 ps at SS, hold +9.1 ps at FF | R04 |
-| group timing at placement | 1.0 GHz | +106.0 ps at SS, ideal clocks | R02 |
+| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF | R06 |
+| flat timing, func | met at SS and FF | setup +25.6 ps at SS, hold +30.3 ps at SS and +6.2 ps at FF | R09 |
+| flat timing, shift | met at SS and FF | setup +735.0 ps at SS, hold +30.3 ps at SS and +6.2 ps at FF | R09 |
 | ingress pin to bank write | 9 edges or fewer | 8 edges by design; not measured at the pins | |
-| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R05 |
-| tile utilization at RTL freeze | 54% | 56.2% placed; RTL not frozen yet | R04 |
-| plain channels | 12 um or less | group column channels 4.27 um; tile: 10 um bank-pin channels, 4.32 um edge strip, 0.54 um between the descriptor SRAMs | R02, R04 |
-| insertion, core_clk | 595 ps or less | 192 ps inside the tile at SS; group tree open | R04 |
-| insertion, cfg_clk | 714 ps or less | not measured | |
-| skew across the block | 100 ps or less | 16.1 ps inside the tile; across the block open | R04 |
-| hold buffers | under 10% of cell area | 5.5% in the tile | R03 |
-| SLVT share | 28% of cells or less | 5.0% after tile synthesis | R04 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47% | R04 |
-| tile cells | about 24,000 as placed | 31,777 placed with taps, 26,345 synthesized, 4 contexts | R04 |
-| group cells | about 13,000 | 12,727 placed | R02 |
-| coverage | 90% lines and branches | tile 99.6% and 98.9% | R04 |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 20 of 20; group 30 of 30, 18 of 20 | R05 |
+| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R10 |
+| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R09 |
+| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R09 |
+| insertion, core_clk | 595 ps or less | 465.5 ps at SS, 299.0 ps at FF, flops and SRAM pins, flat | R09 |
+| insertion, cfg_clk | 714 ps or less | 478.2 ps at SS, 308.5 ps at FF, flat | R09 |
+| skew across the block | 100 ps or less | core_clk 72.1 ps at SS and 43.7 ps at FF with the port registers; cfg_clk 37.0 ps at SS and 20.8 ps at FF | R09 |
+| hold buffers | under 10% of cell area | 6.42% of the block (tile 5.48%, group's own cells 18.25%) | R09 |
+| SLVT share | 28% of cells or less | 3.84% of the block | R09 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%; group 0.64% (VDD) and 0.59% (VSS) with the tiles at 64.8 mW each | R06, R11 |
+| tile cells | about 24,000 as placed | 31,773 final with taps, 26,345 synthesized, 4 contexts | R06 |
+| group cells | about 13,000 | 19,392 own cells final, of them 6,143 hold buffers | R09 |
+| coverage | 90% lines and branches | tile 99.6% and 98.9%; group 99.4% and 97.7% | R06, R08 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 20 of 20; group 30 of 30, 18 of 20 | R05, R08 |
+
+Known weaknesses, found by the checks or by reading them:
+
+- The stations are clocked 40 to 53 ps after their tiles' ingress registers
+  at SS, as planned, but only 21 to 30 ps after them at FF. Flat hold at FF
+  still closes, with 6.2 ps to spare.
+- The group's own hold buffers are 18% of its cell area, most of them on
+  the 584 ingress bits, whose budget counts from the block's mean clock
+  arrival. The target counts the whole block, which meets it.
+- The hand-off timing model of the group is for the functional mode only;
+  shift mode is timed flat.
+- The scan run checks shifting only, not capture; the four-state reset runs
+  sample each output once a cycle.
+- The netlist runs use the simulator, because Verilator, with the kit's
+  flop tables, moved bits through several flops at one edge.
+- SRAM timing and power rest on the kit's typical-only views and are
+  estimates.
+- The GDS streams write time stamps, and the tile's GDS rule follows the
+  dates of its scripts rather than their content, so a rebuild that changes
+  nothing gives a GDS that its level's run has not judged (R10).
+- The group's drop analysis puts a hardened block's current at the middle
+  of each of its supply shapes, so the tile's LEF gives its supply straps as
+  10.8 um segments (R09). The drop inside the tile, 0.47%, comes on top of
+  the group's.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks at both levels, the tile's flow
-through placement with its floorplan and scan check, equivalence of the
-tile's netlists with the RTL, and the early constraint checks of both levels.
+command's lock, design, bench, coverage and mutant checks at both levels, the
+tile's flow through placement with its floorplan and scan check, equivalence
+of the tile's netlists with the RTL, the early constraint checks of both
+levels (the group's after its placement, which needs the routed tile's
+views), and the block target script on its bad cases.
 
 | target | what it does |
 |---|---|
 | `make ci` | the CI set above |
 | `make tile-place`, `make group-place` | each level through detailed placement, under `build/` |
 | `make tile-final` | the tile through routing to its GDS and picture |
+| `make group-final` | the group through routing to its GDS with the eight tiles |
+| `make group-flat-timing` | flat timing of both levels, both modes, SS and FF |
+| `make targets` | the block targets that the sign-off command leaves to the project |
+| `make scan-shift-tile`, `make scan-shift-group` | shift through every scan chain of the routed netlists |
+| `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command whole at each level, and the scripts above |
 | `make model` | the Murphi models of the sequencer and its pipeline (needs Debian's `rumur`; not in CI) |
 
 The project needs the `signoff` command, which is its sign-off: only
@@ -67,4 +113,5 @@ in `tools/README.rst`. `build/` is a scratch folder and is never committed.
   reference model and benches are written.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/model_check.rst`: the Murphi models and what they found.
+- `doc/handoff.rst`: the hand-off views and how they are made.
 - `runs/`: the run table and a record of each run that decided something.
