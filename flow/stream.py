@@ -49,4 +49,9 @@ if not vias:
 instances = sum(1 for _ in top.each_inst())
 print(f"Stream: {top.name} with {instances} instances, {layout.cells()} cells, {len(vias)} vias")
 
-layout.write(os.environ["LAYOUT_GDS"])
+# WRITE
+# Without time stamps, so that the same DEF always gives the same GDS, byte for byte.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(os.environ["LAYOUT_GDS"], save)

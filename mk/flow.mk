@@ -84,11 +84,21 @@ tile-final: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.
 # GDS merges the kit's cell layouts into the DEF; the SRAMs have none and stay empty.
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.v: $(TILE_BUILD)/11_final.odb ;
 
-$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def flow/stream.py flow/settings.tcl
-	$(call timed,stream,LAYOUT_DEF=$< LAYOUT_GDS=$@ klayout -b -zz -r flow/stream.py)
+# The stream and the picture follow their inputs' content, like the stages, and the
+# stream writes no time stamps, so a rebuild that changes nothing leaves the GDS that
+# the tile's sign-off run judged as it was.
+$(TILE_BUILD)/final_gds.sum: $(TILE_BUILD)/final.def flow/stream.py flow/settings.tcl FORCE
+	$(content_stamp)
 
-$(TILE_BUILD)/final.png: $(TILE_BUILD)/final.def flow/picture.tcl flow/settings.tcl
-	$(call timed,picture,PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl)
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final_gds.sum
+	$(call timed,stream,LAYOUT_DEF=$(TILE_BUILD)/final.def LAYOUT_GDS=$@ klayout -b -zz -r flow/stream.py)
+
+$(TILE_BUILD)/final_png.sum: $(TILE_BUILD)/final.def flow/picture.tcl flow/settings.tcl FORCE
+	$(content_stamp)
+
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/final_png.sum
+	$(call timed,picture,PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/picture.tcl)
 
 # FLOORPLAN AND SCAN CHECK
 $(TILE_BUILD)/7_place.def $(TILE_BUILD)/7_place.v: $(TILE_BUILD)/7_place.odb

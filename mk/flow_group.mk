@@ -121,14 +121,21 @@ group-final: $(GROUP_BUILD)/final.def $(GROUP_BUILD)/final.gds $(GROUP_BUILD)/fi
 $(GROUP_BUILD)/final.def $(GROUP_BUILD)/final.odb $(GROUP_BUILD)/final.v $(GROUP_BUILD)/final.spef: \
   $(GROUP_BUILD)/13_final.odb
 
-$(GROUP_BUILD)/final.gds: $(GROUP_BUILD)/final.def $(GROUP_BUILD)/13_final.odb $(TILE_GDS) $(TILE_LEF) \
-  flow/group/stream.py flow/settings.tcl
-	$(call group_timed,stream,LAYOUT_DEF=$< LAYOUT_GDS=$@ LAYOUT_TILE_LEF=$(TILE_LEF) LAYOUT_TILE_GDS=$(TILE_GDS) \
-	  klayout -b -zz -r flow/group/stream.py)
+# As at the tile, the stream and the picture follow their inputs' content, and the
+# stream writes no time stamps.
+$(GROUP_BUILD)/final_gds.sum: $(GROUP_BUILD)/final.def $(TILE_GDS) $(TILE_LEF) flow/group/stream.py \
+  flow/settings.tcl FORCE
+	$(content_stamp)
 
-$(GROUP_BUILD)/final.png: $(GROUP_BUILD)/final.def $(GROUP_BUILD)/13_final.odb $(TILE_LEF) flow/group/picture.tcl \
-  flow/settings.tcl
-	$(call group_timed,picture,PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_TILE_LEF=$(TILE_LEF) \
+$(GROUP_BUILD)/final.gds: $(GROUP_BUILD)/final_gds.sum
+	$(call group_timed,stream,LAYOUT_DEF=$(GROUP_BUILD)/final.def LAYOUT_GDS=$@ LAYOUT_TILE_LEF=$(TILE_LEF) \
+	  LAYOUT_TILE_GDS=$(TILE_GDS) klayout -b -zz -r flow/group/stream.py)
+
+$(GROUP_BUILD)/final_png.sum: $(GROUP_BUILD)/final.def $(TILE_LEF) flow/group/picture.tcl flow/settings.tcl FORCE
+	$(content_stamp)
+
+$(GROUP_BUILD)/final.png: $(GROUP_BUILD)/final_png.sum
+	$(call group_timed,picture,PICTURE_DEF=$(GROUP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_TILE_LEF=$(TILE_LEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/group/picture.tcl)
 
 # EARLY SIGN-OFF

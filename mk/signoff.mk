@@ -32,16 +32,20 @@ ci: bench-tile bench-group tile-place tile-check tile-check-fails tile-equiv til
 # the tile first, then the project's own scripts. A step that fails doesn't stop
 # the ones after it; the last line counts them.
 SIGNOFF_THREADS := 8
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from the whole runs, after a change that
+# moves the main figures; the file is then committed. Without it, the record check
+# compares each run with the committed file.
+SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := signoff-tile signoff-group group-flat-timing targets scan-shift-tile scan-shift-group \
   reset-x-tile reset-x-group handoff
 
 .PHONY: signoff signoff-tile signoff-group
 
 signoff-tile: tile-final
-	signoff run signoff/agu_tile.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/agu_tile.toml -j $(SIGNOFF_THREADS)$(if $(SIGNOFF_RECORD), --record)
 
 signoff-group: group-final
-	signoff run signoff/agu_group.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/agu_group.toml -j $(SIGNOFF_THREADS)$(if $(SIGNOFF_RECORD), --record)
 
 signoff:
 	@failed=""; \

@@ -81,4 +81,9 @@ instances = sum(1 for _ in top.each_inst())
 print(f"Stream: {top.name} with {instances} instances, {layout.cells()} cells, {len(vias)} vias,"
       f" {merged} copies of kit cells merged, {len(renamed)} tile cells renamed")
 
-layout.write(os.environ["LAYOUT_GDS"])
+# WRITE
+# Without time stamps, so that the same DEF always gives the same GDS, byte for byte.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(os.environ["LAYOUT_GDS"], save)

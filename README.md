@@ -70,9 +70,6 @@ Known weaknesses, found by the checks or by reading them:
   flop tables, moved bits through several flops at one edge.
 - SRAM timing and power rest on the kit's typical-only views and are
   estimates.
-- The GDS streams write time stamps, and the tile's GDS rule follows the
-  dates of its scripts rather than their content, so a rebuild that changes
-  nothing gives a GDS that its level's run has not judged (R10).
 - The group's drop analysis puts a hardened block's current at the middle
   of each of its supply shapes, so the tile's LEF gives its supply straps as
   10.8 um segments (R09). The drop inside the tile, 0.47%, comes on top of
@@ -98,7 +95,7 @@ views), and the block target script on its bad cases.
 | `make scan-shift-tile`, `make scan-shift-group` | shift through every scan chain of the routed netlists |
 | `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command whole at each level, and the scripts above |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command whole at each level, and the scripts above; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make model` | the Murphi models of the sequencer and its pipeline (needs Debian's `rumur`; not in CI) |
 
 The project needs the `signoff` command, which is its sign-off: only
