@@ -140,6 +140,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 4,481
+   * - R12
+     - both
+     - 1be6abe
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels
+     - +14.7 (tile +64.5)
+     - 0
+     - +10.4 (tile +9.1, flat +6.2)
+     - 0
+     - 0
+     - 2,859
    * - CI trial
      - both
      - f864180
@@ -161,4 +171,5 @@ Three later CI trials ran ``.ci/run`` the same way: at 9cc2222 in 25 min
 14 s, at 28754a3 in 24 min 36 s, and at 16ed686 in 23 min 37 s, each ending
 with ``ci: 10 passed, 0 failed``. The CI set of these trials also holds
 coverage at both levels and the target script's bad cases, and the group's
-early check waits for the routed tile's views.
+early check waits for the routed tile's views. A trial at 1be6abe took
+28 min 12 s and ended the same way.

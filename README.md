@@ -9,56 +9,52 @@ window's three-dimensional descriptor and writes four 64-bit elements a cycle
 into eight landing banks, which the tile core reads through a 128-bit port.
 Configuration is an AXI4-Lite register block at 500 MHz.
 
-![agu_group, routed, with its eight tiles (run R09)](doc/agu_group_final.png)
+![agu_group, routed, with its eight tiles (run R12)](doc/agu_group_final.png)
 
 ## Status
 
-The design is **not signed off**. The tile passes its whole sign-off run
-(`SIGNOFF PASS agu_tile`, runs R06 and R11; its RTL, flow and layout are
-unchanged since commit 9cc2222, but for a GDS streamed again). The group has
-a GDS with its eight tiles, and its last whole run (R10, commit 08aac7c)
-passed 28 checks and failed `levels`, because the tile's GDS had been
-streamed again after the tile's own run; that run also took the tiles at
-0 mW in its drop analysis. After the tile was judged again on that GDS,
-`levels`, `power` and `ir` were run again alone (R11), and all three pass,
-with each tile at its own run's 64.8 mW and a drop of 0.64%. A whole group
-run on these files, which alone could give `SIGNOFF PASS`, was not made in
-this pass. Flat timing across both levels closes in both modes at SS and FF,
-and the project's own checks (scan shift through all 52 chains, four-state
-reset at both levels, the block targets) pass on the layouts of commit
-28754a3 (run R09), which commit 08aac7c leaves unchanged but for the tile's
-LEF. The RTL is frozen at commit 5c11ad3. `make signoff` is written but has
-not been run from a clean checkout as one command; each of its steps was run
-on its own. Open items stand in `signoff/pending`, and the list below gives
-the weaknesses that are known.
+Both levels are signed off: `make signoff`, run as one command on a clean
+checkout of commit 1be6abe (run R12, 2 h 20 min on 8 threads), built the
+tile and the group from RTL to GDS and gave `SIGNOFF PASS agu_tile` (27
+checks) and `SIGNOFF PASS agu_group` (29 checks, DRC on 480 of the die's
+2,400 windows, as the command draws them). The same command's flat timing
+across both levels closes in both modes at SS and FF, and the project's own
+checks pass: the 25 block targets, scan shift through all 52 chains, and
+four-state reset at both levels. Both runs recorded their figures in
+`runs/signoff.csv`. The RTL is frozen at commit 5c11ad3. Nothing stands in
+`signoff/pending`; the list below gives the weaknesses that are known.
 
 Each figure names its run; `runs/runs.rst` gives the commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF | R06 |
-| flat timing, func | met at SS and FF | setup +25.6 ps at SS, hold +30.3 ps at SS and +6.2 ps at FF | R09 |
-| flat timing, shift | met at SS and FF | setup +735.0 ps at SS, hold +30.3 ps at SS and +6.2 ps at FF | R09 |
+| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +14.7 ps and +10.4 ps | R12 |
+| flat timing, func | met at SS and FF | setup +25.6 ps at SS, hold +30.3 ps at SS and +6.2 ps at FF | R12 |
+| flat timing, shift | met at SS and FF | setup +735.0 ps at SS, hold +30.3 ps at SS and +6.2 ps at FF | R12 |
 | ingress pin to bank write | 9 edges or fewer | 8 edges by design; not measured at the pins | |
-| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R10 |
-| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R09 |
-| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R09 |
-| insertion, core_clk | 595 ps or less | 465.5 ps at SS, 299.0 ps at FF, flops and SRAM pins, flat | R09 |
-| insertion, cfg_clk | 714 ps or less | 478.2 ps at SS, 308.5 ps at FF, flat | R09 |
-| skew across the block | 100 ps or less | core_clk 72.1 ps at SS and 43.7 ps at FF with the port registers; cfg_clk 37.0 ps at SS and 20.8 ps at FF | R09 |
-| hold buffers | under 10% of cell area | 6.42% of the block (tile 5.48%, group's own cells 18.25%) | R09 |
-| SLVT share | 28% of cells or less | 3.84% of the block | R09 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%; group 0.64% (VDD) and 0.59% (VSS) with the tiles at 64.8 mW each | R06, R11 |
-| tile cells | about 24,000 as placed | 31,773 final with taps, 26,345 synthesized, 4 contexts | R06 |
-| group cells | about 13,000 | 19,392 own cells final, of them 6,143 hold buffers | R09 |
-| coverage | 90% lines and branches | tile 99.6% and 98.9%; group 99.4% and 97.7% | R06, R08 |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 20 of 20; group 30 of 30, 18 of 20 | R05, R08 |
+| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R12 |
+| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R12 |
+| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R12 |
+| insertion, core_clk | 595 ps or less | 465.5 ps at SS, 299.0 ps at FF, flops and SRAM pins, flat | R12 |
+| insertion, cfg_clk | 714 ps or less | 478.2 ps at SS, 308.5 ps at FF, flat | R12 |
+| skew across the block | 100 ps or less | core_clk 72.1 ps at SS and 43.7 ps at FF with the port registers; cfg_clk 37.0 ps at SS and 20.8 ps at FF | R12 |
+| hold buffers | under 10% of cell area | 6.42% of the block (tile 5.48%, group's own cells 18.25%) | R12 |
+| SLVT share | 28% of cells or less | 3.84% of the block | R12 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.45% (VDD) and 0.47% (VSS); group 0.64% (VDD) and 0.59% (VSS) with the tiles at 64.8 mW each | R12 |
+| tile cells | about 24,000 as placed | 31,773 final with taps, 26,345 synthesized, 4 contexts | R12 |
+| group cells | about 13,000 | 19,392 own cells final, of them 6,143 hold buffers; 218,394 in all with the eight tiles | R12 |
+| coverage | 90% lines and branches | tile 100% and 99.5%; group 99.4% and 97.7% | R12 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 20 of 20; group 30 of 30, 18 of 20 | R12 |
 
 Known weaknesses, found by the checks or by reading them:
 
 - The stations are clocked 40 to 53 ps after their tiles' ingress registers
-  at SS, as planned, but only 21 to 30 ps after them at FF. Flat hold at FF
-  still closes, with 6.2 ps to spare.
+  at SS, as planned, but only 21 to 30 ps after them at FF. The offset is
+  made by the tree's cells and wires, and the tree's whole insertion at FF
+  is 0.64 times that at SS (299.0 ps against 465.5, R09), so an offset that
+  scales like it and lies in the plan's 40 to 60 ps at SS gives at most
+  about 38 ps at FF: the plan's window does not hold at both corners. Flat
+  hold at FF still closes, with 6.2 ps to spare.
 - The group's own hold buffers are 18% of its cell area, most of them on
   the 584 ingress bits, whose budget counts from the block's mean clock
   arrival. The target counts the whole block, which meets it.
