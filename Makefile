@@ -12,3 +12,4 @@ include mk/targets.mk
 include mk/reset.mk
 include mk/scan.mk
 include mk/handoff.mk
+include mk/proof.mk
