@@ -2438,7 +2438,7 @@ module agu_group_tb;
     wait_reads_done();
   endtask
 
-  // Window table, arm order, contexts, staging and ERROR_TAG in every tile.
+  // Window table, arm order, contexts, staging, ERROR_TAG and a re-arm at a retire in every tile.
   task automatic test_tiles();
     exchange_window w0, w1, w2, w3, p, a, b, c, d, g, h;
     exchange_window x, y, z, w4, w5, w6, e, f;
@@ -2577,6 +2577,150 @@ module agu_group_tb;
     wait_cycles(20);
     for (int k = 0; k < 8; k++) expect_flags(k, 8'h00, 9'h000);
     tiles_read_back(all);
+
+    tiles_rearm();
+  endtask
+
+  // RE-ARM AT A RETIRE
+  // A bound one-beat window of tag T is armed again while its beat is on the way. The write starts
+  // REARM_LEAD cycles after a cfg_clk edge and the beat is driven DELAY cycles after the same edge,
+  // so every try with one delay meets the retire at the same point.
+  localparam int REARM_LEAD = 40;
+
+  task automatic rearm_try(int tile, exchange_window w, int delay, output logic [1:0] response, output int took);
+    realtime begun;
+    bit aborted;
+    exchange_id++;
+    w.exchange = exchange_id;
+    w.start = 0;
+    plan.delete();
+    plan.push_back(w);
+    build_schedule(1);
+    @(posedge cfg_clk_out);
+    fork
+      begin
+        repeat (delay) @(posedge core_clk);
+        @(negedge core_clk);
+        schedule_now = 1;
+      end
+      begin
+        repeat (REARM_LEAD) @(posedge core_clk);
+        begun = $realtime;
+        u_axi.write(tile_address(tile, ARM), {24'h0, w.tag}, 4'hf, response, aborted);
+        took = int'(($realtime - begun) / period_ns);
+        if (aborted) fail($sformatf("tile %0d: re-arm of %02h aborted", tile, w.tag));
+      end
+    join
+    if (!sync_must_be_low) begin
+      sync_must_be_low = 1;
+      sync_low_from = cycle + 4;
+    end
+    wait_schedule_done();
+    wait_cycles(20);
+    if (debug) begin
+      $display("tile %0d: re-arm of %02h, beat at %0d: response %2b after %0d cycles", tile, w.tag, delay, response,
+               took);
+    end
+  endtask
+
+  // The latest beat that still lets the re-arm in, so that the arm meets the retire. The first try
+  // goes to GUESS and the second next to it, then the bracket is halved. T is armed after each try.
+  task automatic rearm_search(int tile, exchange_window w, int guess, output int boundary, output int held,
+                              output bit refused);
+    int low;
+    int high;
+    int probe;
+    logic [1:0] response;
+    int took;
+    low = 0;
+    high = 2 * REARM_LEAD;
+    held = -1;
+    refused = 0;
+    probe = guess;
+    for (int n = 0; high - low > 1; n++) begin
+      if (n >= 2 || probe <= low || probe >= high) probe = (low + high) / 2;
+      rearm_try(tile, w, probe, response, took);
+      if (response == OKAY) begin
+        low = probe;
+        held = took;
+        probe++;
+      end else begin
+        high = probe;
+        probe--;
+        refused = 1;
+        arm(tile, w.tag);
+        wait_cycles(10);
+      end
+    end
+    boundary = low;
+  endtask
+
+  // Tile by tile, an arm that meets the retire of its own tag, first with T alone and then with T
+  // in the ninth entry of the window table, behind eight windows armed before it. The descriptors
+  // of the one-beat windows above are used again.
+  task automatic tiles_rearm();
+    logic [7:0] tags [8];
+    logic [10:0] bases [8];
+    int guess;
+    tags = '{8'h03, 8'h2a, 8'h45, 8'h66, 8'h5e, 8'h52, 8'h61, 8'h62};
+    bases = '{11'h000, 11'h008, 11'h010, 11'h018, 11'h04c, 11'h208, 11'h340, 11'h348};
+    guess = REARM_LEAD;
+    for (int k = 0; k < 8; k++) begin
+      exchange_window t;
+      exchange_window ahead [8];
+      logic [1:0] response;
+      int unheld;
+      int boundary;
+      int held;
+      int took;
+      bit refused;
+      plan.delete();
+      t = new_window(8'h63, 0, 1, 0, 1, 8'(1 << k));
+      make_linear(11'h350, 3, 1, t.desc[k]);
+      for (int i = 0; i < 8; i++) begin
+        ahead[i] = new_window(tags[i], 0, 1, 0, 1, 8'(1 << k));
+        make_linear(bases[i], 3, 1, ahead[i].desc[k]);
+      end
+
+      // The arm that meets the retire is held in that cycle and the three after it, so its
+      // response comes four cycles later than that of an arm that meets nothing.
+      arm(k, t.tag);
+      wait_cycles(10);
+      rearm_try(k, t, 0, response, unheld);
+      if (response != OKAY) fail($sformatf("tile %0d: re-arm long after the retire refused", k));
+      rearm_search(k, t, guess, boundary, held, refused);
+      if (held != unheld + 4) begin
+        fail($sformatf("tile %0d: re-arm meeting the retire answered after %0d cycles, expected %0d", k, held,
+                       unheld + 4));
+      end
+      guess = boundary;
+      exchange_id++;
+      t.exchange = exchange_id;
+      tiles_step('{t}, 1);
+
+      // T in the ninth entry: the first four windows bind at once, and five retires bind T
+      foreach (ahead[i]) arm(k, ahead[i].tag);
+      arm(k, t.tag);
+      wait_cycles(10);
+      for (int i = 0; i < 5; i++) ahead[i].start = (i < 4) ? i : 10;
+      tiles_step('{ahead[0], ahead[1], ahead[2], ahead[3], ahead[4]}, 11);
+      rearm_try(k, t, boundary, response, took);
+      if (response != OKAY || took != held) begin
+        fail($sformatf("tile %0d: re-arm from the ninth entry meeting the retire: response %2b after %0d cycles",
+                       k, response, took));
+      end
+
+      // the rest retire, T's new window among them
+      for (int i = 5; i < 8; i++) ahead[i].start = i - 5;
+      t.start = 3;
+      t.exchange = exchange_id;
+      tiles_step('{ahead[5], ahead[6], ahead[7], t}, 4);
+      expect_flags(k, {7'h0, refused}, 9'h000);
+      clear_errors(k);
+    end
+    foreach (bases[i]) read_rows(8'hff, bases[i] / 2, 1);
+    read_rows(8'hff, 11'h350 / 2, 1);
+    wait_reads_done();
   endtask
 
   // MAIN
