@@ -21,3 +21,17 @@ proof-staging-free-fails:
 	! sby --prefix $(STAGING_FREE_DIR)_unordered/run $(STAGING_FREE_SBY) unordered
 	grep -q '^FAIL ' $(STAGING_FREE_DIR)_unordered/run_unordered/status
 	test -s $(STAGING_FREE_DIR)_unordered/run_unordered/engine_0/trace.vcd
+
+# DESCRIPTOR READ DATA
+# The two bounded tasks drop the read's valid condition and are expected to fail,
+# which shows that the checks see the difference they look for.
+DESC_READ_SBY := tests/cases/desc_read_proof/proof.sby
+DESC_READ_DIR := build/proof/desc_read
+
+.PHONY: proof-desc-read
+proof-desc-read:
+	rm -rf $(DESC_READ_DIR)
+	mkdir -p $(DESC_READ_DIR)
+	sby -f --prefix $(DESC_READ_DIR)/run $(DESC_READ_SBY)
+	for task in table regs; do grep -q '^PASS ' $(DESC_READ_DIR)/run_$$task/status || exit 1; done
+	for task in table_every regs_tile_port; do grep -q '^FAIL ' $(DESC_READ_DIR)/run_$$task/status || exit 1; done
