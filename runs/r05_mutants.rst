@@ -53,3 +53,7 @@ which the AXI path's latency does not let the bench aim at. Mutant 104
 (a read-data register's load condition in the descriptor table) changes the
 register only in cycles in which nothing reads it, by a reading of the RTL;
 no proof of that was made.
+
+R13 later caught mutant 92 with a new case in the tiles run, and proved that
+the descriptor-table mutant (105 in the later draw) can't be seen at the
+group's ports.

@@ -150,6 +150,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,859
+   * - R13
+     - both
+     - 89732ad, 3dfe873
+     - bench, coverage, gatesim and mutants of the group; proofs of two survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - CI trial
      - both
      - f864180

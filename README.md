@@ -23,6 +23,9 @@ checks pass: the 25 block targets, scan shift through all 52 chains, and
 four-state reset at both levels. Both runs recorded their figures in
 `runs/signoff.csv`. The RTL is frozen at commit 5c11ad3. Nothing stands in
 `signoff/pending`; the list below gives the weaknesses that are known.
+Later commits add a group bench case and two proofs for the mutant
+survivors (R13); the group's checks that read the bench passed again on
+them, but its whole run was not repeated.
 
 Each figure names its run; `runs/runs.rst` gives the commit.
 
@@ -44,10 +47,17 @@ Each figure names its run; `runs/runs.rst` gives the commit.
 | tile cells | about 24,000 as placed | 31,773 final with taps, 26,345 synthesized, 4 contexts | R12 |
 | group cells | about 13,000 | 19,392 own cells final, of them 6,143 hold buffers; 218,394 in all with the eight tiles | R12 |
 | coverage | 90% lines and branches | tile 100% and 99.5%; group 99.4% and 97.7% | R12 |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 20 of 20; group 30 of 30, 18 of 20 | R12 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 20 of 20; group 30 of 30, 19 of 20; both survivors proven unobservable at the ports | R12, R13 |
 
 Known weaknesses, found by the checks or by reading them:
 
+- Two mutants survive, above the bars: the tile's 25 and the group's 105.
+  Each is proven unobservable at its level's ports (`make
+  proof-staging-free`, `make proof-desc-read`, run R13), the first under
+  the tile's order of `stage_valid` after `lane_valid`, which the proof
+  assumes for the staging block alone. The group's bench gained a case for
+  mutant 92 after R12, and its checks that read the bench passed again
+  (R13), but its whole run was not made again.
 - The stations are clocked 40 to 53 ps after their tiles' ingress registers
   at SS, as planned, but only 21 to 30 ps after them at FF. The offset is
   made by the tree's cells and wires, and the tree's whole insertion at FF
@@ -92,6 +102,7 @@ views), and the block target script on its bad cases.
 | `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command whole at each level, and the scripts above; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make proof-desc-read` | the proof that the group's surviving mutant 105 changes no output of the group, with two tasks that must fail (needs SymbiYosys and Yices; not in CI) |
 | `make proof-staging-free` | the proof that a staging slot is never freed while a write is pending, which makes the tile's surviving mutant 25 equivalent (needs SymbiYosys and Yices; not in CI); `make proof-staging-free-fails` shows it fail without the tile's lane order |
 | `make model` | the Murphi models of the sequencer and its pipeline (needs Debian's `rumur`; not in CI) |
 
