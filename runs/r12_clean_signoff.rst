@@ -40,3 +40,25 @@ Not covered by this run: the mutant survivors (tile 25; group 92 and 105)
 stand as before and are taken up in the run table's notes, and a later
 ``make signoff`` without ``SIGNOFF_RECORD`` has not been run to compare
 against these figures.
+
+R14: make signoff again, compared with the record
+-------------------------------------------------
+
+``make signoff`` without ``SIGNOFF_RECORD``, on a fresh clone of commit
+6655016 (R12's record committed), with an empty build folder, on 8 threads,
+took 2 h 5 min. Each whole run's ``record`` check now compared its figures
+with ``runs/signoff.csv``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS agu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    PASS  drc          3 of 3 items passed, 5080 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS agu_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    targets met: 25 of 25, checks that could not run: 0
+    scan shift: 52 chains, 40780 flops, 0 failing
+    make signoff: 9 passed, 0 failed
+
+Flat timing gave R12's figures again (func setup +25.6 ps at SS, hold
++6.2 ps at FF). The group bench's new case (R13) came after this commit, so
+this run judged the bench of R12.

@@ -160,6 +160,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 
      - 
      - 
+   * - R14
+     - both
+     - 6655016
+     - make signoff from a clean checkout, record compared, SIGNOFF PASS at both levels
+     - +14.7 (tile +64.5)
+     - 0
+     - +10.4 (tile +9.1, flat +6.2)
+     - 0
+     - 0
+     - 2,859
    * - CI trial
      - both
      - f864180
@@ -182,4 +192,5 @@ Three later CI trials ran ``.ci/run`` the same way: at 9cc2222 in 25 min
 with ``ci: 10 passed, 0 failed``. The CI set of these trials also holds
 coverage at both levels and the target script's bad cases, and the group's
 early check waits for the routed tile's views. A trial at 1be6abe took
-28 min 12 s and ended the same way.
+28 min 12 s, one at 6655016 28 min 54 s and one at f01127f 27 min 48 s,
+each ending the same way.

@@ -21,7 +21,10 @@ checks) and `SIGNOFF PASS agu_group` (29 checks, DRC on 480 of the die's
 across both levels closes in both modes at SS and FF, and the project's own
 checks pass: the 25 block targets, scan shift through all 52 chains, and
 four-state reset at both levels. Both runs recorded their figures in
-`runs/signoff.csv`. The RTL is frozen at commit 5c11ad3. Nothing stands in
+`runs/signoff.csv`, and a second `make signoff` on a clean checkout of
+commit 6655016 (R14, 2 h 5 min), which compared each level's figures with
+that record, passed the same way (28 and 30 checks, record included). The
+RTL is frozen at commit 5c11ad3. Nothing stands in
 `signoff/pending`; the list below gives the weaknesses that are known.
 Later commits add a group bench case and two proofs for the mutant
 survivors (R13); the group's checks that read the bench passed again on
