@@ -38,13 +38,13 @@ uncertainty_ns = [0.010, 0.030]
 [[timing.clock]]
 name = "cfg_clk"
 modes = ["shift"]
-period_ns = 20.0
+period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
 name = "cfg_clk_out"
 modes = ["shift"]
-period_ns = 20.0
+period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.port]]
@@ -89,3 +89,7 @@ output_ns = [0.0, 4.0]
 figure = "bench_elements_per_cycle"
 min = 32.0
 
+
+[[goal]]
+figure = "die_area_um2"
+max = 230481

@@ -24,3 +24,7 @@ uncertainty_ns = [0.010, 0.030]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_128x64 = 1.2
 macro_mw.fakeram7_64x256 = 3.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 22473
