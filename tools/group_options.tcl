@@ -9,3 +9,11 @@ set_signoff_parts -noise_cures 0
 proc build_tap_trees {nets} {
   clock_tree_synthesis -clk_nets $nets -no_tree_balance -no_timing
 }
+
+# Hold repair. Left to itself the repair also pads ends that already meet the hold
+# margin: in R12 it put 2,221 buffers on the read-data outputs, which met hold at
+# the fast corner by 23 ps before any repair. It keeps nothing in hand past the
+# margin here.
+proc repair_hold {setup_margin hold_margin} {
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
+}
