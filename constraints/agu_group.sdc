@@ -132,13 +132,8 @@ if {$shift} {
   set_output_delay {*}$forwarded -max 4000 $axi_out
   set_output_delay {*}$forwarded -min 0 $axi_out
 } else {
-  # The flow alone times the ingress hold 25 ps harder. Flat timing counts the budgets
-  # from the mean arrival of every register, the tiles' included, which comes about
-  # 20 ps before the group's own mean at FF, and the bay's 584 bits missed hold there
-  # by up to 13.4 ps when the flow repaired them against the group's mean.
-  set ingress_hold [expr {$group_mode eq "flow" ? -25 : 0}]
   set_input_delay {*}$core -max 650 $ingress
-  set_input_delay {*}$core -min $ingress_hold $ingress
+  set_input_delay {*}$core -min 0 $ingress
   set_output_delay {*}$core -max 650 $sync
   set_output_delay {*}$core -min 0 $sync
   set_input_delay {*}$core -max 450 $read_in

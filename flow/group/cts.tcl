@@ -314,6 +314,44 @@ set_dont_touch [get_cells $hand_built]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $hand_built] -filter "direction == input"]]
 report_arrivals
 
+# DIVIDER DATA
+# The divider hangs on the hub, some 250 ps ahead of the spine's registers at the
+# fast corner, and its data loads behind the divider_data buffers are clocked on the
+# spine. Hold repair gave each of their 40 or so endpoints a chain of its own, over
+# 400 buffers in R12. One line of delay buffers ahead of each divider_data buffer
+# serves all its endpoints; setup has most of a cycle to spare on these paths.
+proc hold_slack_through {pin} {
+  set paths [find_timing_paths -path_delay min -through $pin -scenes fast -group_path_count 1]
+  if {![llength $paths]} {
+    error "no hold path through [get_full_name $pin]"
+  }
+  get_property [lindex $paths 0] slack
+}
+
+set divider_delays {}
+foreach inst [get_cells divider_data*] {
+  set output [get_pins [get_name $inst]/Y]
+  set slack [hold_slack_through $output]
+  set count 0
+  while {$slack < $divider_hold_target} {
+    if {$count >= $divider_delay_most} {
+      error [format "%s still misses hold by %.1f ps after %d delay buffers" [get_name $inst] \
+        [expr {$divider_hold_target - $slack}] $count]
+    }
+    lassign [center [[$block findInst [get_name $inst]] getBBox]] x y
+    set delay [insert_buffer -buffer_cell $divider_delay_buffer -load_pins [get_pins [get_name $inst]/A] \
+      -location [list $x $y] -buffer_name hold_divider -net_name hold_divider]
+    lappend divider_delays [get_name $delay]
+    incr count
+    estimate_parasitics -placement
+    set slack [hold_slack_through $output]
+  }
+  puts [format "Divider data %s: %d delay buffers, hold slack %.1f ps at the fast corner" [get_name $inst] $count $slack]
+}
+if {[llength $divider_delays]} {
+  set_dont_touch [get_cells $divider_delays]
+}
+
 # PORT BUDGETS
 # The budgets now count from the tree's mean arrival at the registers.
 set ::clock_tree_built 1
@@ -326,7 +364,7 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 5
 # Pins and logic stay as synthesized, for the equivalence checks.
 repair_design
 repair_timing -setup -setup_margin $group_setup_margin -skip_pin_swap
-repair_timing -hold -setup_margin $group_setup_margin -hold_margin $group_hold_margin
+repair_hold $group_setup_margin $group_hold_margin
 report_hold_buffers
 
 # DETAILED PLACEMENT

@@ -91,7 +91,7 @@ foreach net $trunk_nets {
 }
 repair_timing -setup -setup_margin $group_route_setup_margin -skip_pin_swap -skip_buffer_removal \
   -skip_size_down -skip_vt_swap
-repair_timing -hold -setup_margin $group_route_setup_margin -hold_margin $group_hold_margin
+repair_hold $group_route_setup_margin $group_hold_margin
 report_hold_buffers
 detailed_placement
 check_placement

@@ -77,13 +77,20 @@ set clock_repeater_distance 150.0       ;# um of wire at most between buffers of
 set clock_spine_layers {M6 M7}
 set clock_delay_step 25.0               ;# ps at the slow corner, until a buffer is measured
 set clock_delay_most 12                 ;# delay buffers ahead of one tap
-# The taps are timed on global routes, which read the stations' branch some 15 ps
-# later than the extracted layout does, so the stations aim that much past 50 ps.
-set station_offset 65.0                 ;# ps after the tiles' ingress registers
-set bay_offset 10.0                     ;# ps after the tiles' ingress registers
+# The stations sit in the plan's window around their tiles' ingress registers, so
+# that the group's own mean arrival, which the port budgets count from, comes no later
+# than the block's. The taps are timed on global routes, which read the stations'
+# branch some 15 ps later than the extracted layout does, so they aim that much late.
+# The bay leads the group's mean by some 33 ps at the slow corner, inside the 50 ps
+# that the port registers may lie from it.
+set station_offset 15.0                 ;# ps after the tiles' ingress registers
+set bay_offset -27.0                    ;# ps after the tiles' ingress registers
 set cfg_clock_buffer u_clock_div.u_cfg_clk_buf
 set divider_register {u_clock_div.divide_q$_DFF_P_}
 set divider_data_buffer BUFx4f_ASAP7_75t_R
+set divider_delay_buffer BUFx2_ASAP7_75t_R
+set divider_hold_target 15.0            ;# ps at the fast corner, the hold margin and 5 ps for routing
+set divider_delay_most 30
 set divider_path_masters {
   DFFHQN DFFHQNx3_ASAP7_75t_SL
   INV INVx4_ASAP7_75t_SL
@@ -103,12 +110,8 @@ set group_hold_margin 10.0              ;# ps, hold reads a few ps worse in flat
 # On global routes a setup margin only grows cells of paths that meet, hold buffers
 # among them, and hold repair then adds some 2,000 buffers back.
 set group_route_setup_margin 0.0
-# The xin and rd ports hold against the group's mean arrival, which the stations set
-# 40 to 60 ps after the bay's and the tiles' registers, so most of their bits need
-# hold buffers, and the group's own share is about twice the tile's. This is a guard
-# against a runaway repair only. The specification's 10% counts the whole block with
-# its eight tiles, and scripts/targets.py judges it.
-set group_hold_share_max 20.0           ;# percent of the group's own cell area
+# The specification's 10% holds at each level; scripts/targets.py judges it.
+set group_hold_share_max 10.0           ;# percent of the group's own cell area
 
 # ROUTING
 set group_signal_layers {M2 M7}

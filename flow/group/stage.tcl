@@ -186,10 +186,9 @@ proc report_arrivals {} {
 }
 
 # CLOCK TAPS
-# Each station is clocked a set time after the ingress registers of its two tiles, so
-# that the E2 to E3 transfer holds without buffers. The west bay comes earlier, near
-# the tiles' ingress registers: its registers take the xin ports, whose hold counts
-# from the mean arrival early-derated against their own clock late-derated, so each
+# Each station is clocked at a set offset from the ingress registers of its two tiles.
+# The west bay comes earlier: its registers take the xin ports, whose hold counts from
+# the mean arrival early-derated against their own clock late-derated, so each
 # picosecond later costs hold buffers on 584 bits. cfg_clk aims at the stations' time.
 # A tap that is early gets buffers ahead of it, one at a time, until it is within
 # half a buffer of its time; one that is late by as much loses one of them. A second
