@@ -136,6 +136,66 @@ for {set column 0} {$column < $columns} {incr column} {
     $column [expr {[mean_of $station] - [mean_of $ingress]}] [mean_of $station] [mean_of $ingress]]
 }
 
+# STATION TO TILE
+# The E2 to E3 transfer of each tile, from its column's station to the tile's ingress
+# registers, with both ends' clock arrivals. Tiles 0 to 3 stand in R0, 4 to 7 in MX.
+proc worst_slack_between {kind from to} {
+  set paths [find_timing_paths -path_delay $kind -from $from -to $to -group_path_count 1]
+  if {![llength $paths]} {
+    error "no $kind path from the station to [get_full_name [lindex $to 0]]"
+  }
+  get_property [lindex $paths 0] slack
+}
+
+puts "$mode $corner station to tile (ps): tile, orientation, setup, hold, station clock, ingress clock, offset"
+for {set index 0} {$index < $tile_count} {incr index} {
+  set column [expr {$index % $columns}]
+  set station_cells [get_cells u_station$column.*]
+  set ingress_cells [get_cells u_tile$index/u_ingress.*]
+  set station [lmap pin [get_pins -of_objects $station_cells -filter "is_register_clock"] { lindex [arrival $pin] 1 }]
+  set ingress [lmap pin [get_pins -of_objects $ingress_cells -filter "is_register_clock"] { lindex [arrival $pin] 1 }]
+  set setup [expr {$corner eq "SS" ? [format %.1f [worst_slack_between max $station_cells $ingress_cells]] : "-"}]
+  set hold [format %.1f [worst_slack_between min $station_cells $ingress_cells]]
+  puts [format "  tile %d  %-3s  %7s  %7s  %7.1f  %7.1f  %6.1f" $index [expr {$index < $columns ? "R0" : "MX"}] \
+    $setup $hold [mean_of $station] [mean_of $ingress] [expr {[mean_of $station] - [mean_of $ingress]}]]
+}
+
+# WORST PATHS
+# The five worst setup paths at SS and hold paths at FF, with the levels that each
+# passes through: group, or the tile by its index.
+proc level_of {pin} {
+  expr {[regexp {^u_tile(\d+)/} [get_full_name $pin] -> index] ? "tile $index" : "group"}
+}
+
+proc path_line {path} {
+  set levels {}
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set level [level_of $pin]
+    if {[lindex $levels end] ne $level} {
+      lappend levels $level
+    }
+    set owner [get_cells -quiet -of_objects $pin]
+    if {[llength $owner]} {
+      set name [get_full_name $owner]
+      if {[lindex $cells end] ne $name} {
+        lappend cells $name
+      }
+    }
+  }
+  format "%7.1f  %s -> %s, %d cells, %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [expr {[llength $cells] - 1}] [join $levels " to "]
+}
+
+set worst_kind [expr {$corner eq "SS" ? "max" : "min"}]
+set worst [find_timing_paths -path_delay $worst_kind -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+puts "$mode $corner five worst [dict get {max setup min hold} $worst_kind] paths (ps): slack, start -> end, cells, levels"
+foreach path [lrange $worst 0 4] {
+  puts "  [path_line $path]"
+}
+
 puts "$mode $corner clock arrivals (ps): count, least, mean, most, spread"
 foreach key [lsort -dictionary [dict keys $times]] {
   spread $key [dict get $times $key]
