@@ -22,6 +22,8 @@ targets-fails:
 	! python3 scripts/targets.py --only clock $(call targets_netlists,tile.v) --flat-log $(TARGETS_CASES)/cut.log
 	! python3 scripts/targets.py --only clock $(call targets_netlists,tile.v) --flat-log $(TARGETS_CASES)/absent.log
 	! python3 scripts/targets.py --only cells $(call targets_netlists,hold.v)
+	! python3 scripts/targets.py --only cells --tile-netlist $(TARGETS_CASES)/tile.v \
+	  --group-netlist $(TARGETS_CASES)/group_hold.v --tile-lef $(TARGETS_CASES)/tile.lef
 	! python3 scripts/targets.py --only cells $(call targets_netlists,slvt.v)
 	python3 scripts/targets.py --only utilization,channels $(call targets_layout,$(TARGETS_CASES)/tile.def)
 	! python3 scripts/targets.py --only channels $(call targets_layout,$(TARGETS_CASES)/channel.def)

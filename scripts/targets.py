@@ -346,11 +346,13 @@ def check_cells():
     levels = [(TILE, tile, arguments.tile_netlist), (f'{GROUP} own', group, arguments.group_netlist)]
     sources = f'{arguments.tile_netlist}, {arguments.group_netlist}'
 
+    # Each level is implemented and handed off on its own, so the share holds at each
+    # level as well as across the block.
     for name, level, path in levels:
         share = 100.0 * level['hold_area'] / level['area']
-        inform(f'hold buffers, {name}',
-               f'{share:.2f}% ({level["hold"]:,} cells, {number(level["hold_area"])} of {number(level["area"])} um2)',
-               path)
+        judge(f'hold buffers, {name}', f'under {number(HOLD_SHARE_PERCENT, 0)}% of cell area',
+              f'{share:.2f}% ({level["hold"]:,} cells, {number(level["hold_area"])} of {number(level["area"])} um2)',
+              path, share < HOLD_SHARE_PERCENT)
     hold_area = group['hold_area'] + tiles * tile['hold_area']
     area = group['area'] + tiles * tile['area']
     share = 100.0 * hold_area / area
