@@ -27,11 +27,17 @@ Files
        edges, and the 36 supply straps of each rail on M9 as its pins. Every
        layer is obstructed over the whole outline, so the chip routes no
        wire across the group.
-   * - ``agu_group_SS.lib``, ``_TT``, ``_FF``
-     - Timing model of the group at each corner, with the tiles read through
-       their own models.
-   * - ``agu_tile.lef``, ``agu_tile_SS.lib``, ``_TT``, ``_FF``
-     - Abstract and timing models of the tile, as the group's flow read them.
+   * - ``agu_group_func_SS.lib``, ``_TT``, ``_FF``
+     - Timing models of the group in the functional mode at each corner, with
+       the tiles read through their own functional models.
+   * - ``agu_group_shift_SS.lib``, ``_TT``, ``_FF``
+     - Timing models of the group in shift mode, with the tiles read through
+       their own shift models.
+   * - ``agu_tile.lef``, ``agu_tile_func_SS.lib``, ``_TT``, ``_FF``
+     - Abstract and functional models of the tile, as the group's flow read
+       them. Only the library inside each model is renamed, to match the file.
+   * - ``agu_tile_shift_SS.lib``, ``_TT``, ``_FF``
+     - Timing models of the tile in shift mode.
    * - ``agu_group.sdc``, ``agu_group_func.sdc``, ``agu_group_shift.sdc``
      - Constraints of the group. Each mode's file sets the mode and sources
        ``agu_group.sdc`` from its own folder.
@@ -65,10 +71,27 @@ TT          0.70 V      25 C
 FF          0.77 V      0 C
 ==========  ==========  ===========
 
-The timing models are written in the functional mode, with ``scan_en`` and
-``scan_mode`` held low. Shift paths and the scan ports therefore have no
-arcs in the models. Shift timing at the chip is read flat, from the netlists,
-the parasitics and the ``_shift`` constraints. The constraint files source
+Each level has a timing model for each mode at each corner, named
+``LEVEL_MODE_CORNER.lib`` with a library of the same name, so the models of
+both modes can be loaded in one session.
+
+- The functional models are written with ``scan_en`` and ``scan_mode`` held
+  low, ``core_clk`` at 1 ns and ``cfg_clk`` divided from it.
+- The shift models are written with ``scan_mode`` and ``scan_en`` held high
+  and 10 ns on ``core_clk``, ``cfg_clk`` and ``cfg_clk_out``.
+
+Note that the model writer keeps the arcs that the case analysis turns off,
+so the scan ports have arcs in both modes and so do the data ports. A model
+carries no period. The two modes' models therefore differ only where the
+mode changes the clock network. In the group, ``scan_mode`` turns ``cfg_clk``
+over to ``core_clk``, which moves the arcs of the AXI4-Lite ports, ``irq``
+and chain 3 by under 3 ps at SS, and those of ``cfg_clk_out`` by 11 ps. At
+FF the data and scan ports' arcs also move, by 2 ps or less where their
+tables can be compared. In the tile only the clock pin's own figures change.
+The chip picks the mode with its own constraints, and the ``_func`` and
+``_shift`` constraint files show what each mode holds.
+
+The constraint files source
 the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which gives
 ``at_mean_arrival``. Every port budget counts from the mean clock arrival at
 the level's registers, so the files are read with ``::clock_tree_built``
@@ -78,16 +101,23 @@ How the views are made
 ----------------------
 
 The group's models and abstract come from its routed database, one session
-for each corner with only that corner's libraries loaded. With several
-corners in one session every model would get the slow corner's
+for each mode and corner with only that corner's libraries loaded. With
+several corners in one session every model would get the slow corner's
 clock-to-output, which hides hold misses at the chip. Each session extracts
-the group's wires, reads the tile's model of the same corner and the
-functional constraints, and writes the model with propagated clocks. The
+the group's wires, reads the tile's model of the same mode and corner and
+the mode's constraints, and writes the model with propagated clocks. The
 models therefore carry the insertion delay from ``core_clk`` to every
 register. The constraints are read from a copy without
 ``set_driving_cell``, because the model would otherwise count the clock
-port's driver into every arc (about 25 ps). The tile's views are made the
-same way by the group's flow, and are copied unchanged.
+port's driver into every arc (about 25 ps). The functional session at SS
+also writes the LEF. Each session's log gives the worst slack, the mean
+register arrival of each clock and the arrival of ``cfg_clk_out`` at its pin.
+
+The tile's functional views are those that the group's flow wrote and read,
+made the same way from the tile's routed database. They are copied with the
+library renamed. The tile's shift models are written here from the same
+database, a session a corner, with the shift constraints, which are read
+after the parasitics as in the group's sessions.
 
 Note that the shortest clock tree path in the group's models ends at the
 clock divider's register, which is clocked well ahead of the tree. The
@@ -122,16 +152,21 @@ The layouts and flat timing are built first, with ``make tile-final``,
 Target                          What it does
 ==============================  ===============================================
 ``make handoff``                builds every file and the manifest
-``make handoff-check``          checks the manifest's files and hashes, and
-                                loads each corner's model of the group,
-                                comparing its ports and the LEF's with the
-                                group's netlist
-``make handoff-check-fails``    runs the check on a model that has lost a
-                                port, which must fail
+``make handoff-check``          checks the manifest's files and hashes, finds
+                                no other file in the folder, and loads every
+                                model of both levels in both modes, comparing
+                                its ports and the LEF's with the level's
+                                netlist
+``make handoff-check-fails``    runs the check on copies of the views in
+                                which a functional model of the group and a
+                                shift model of the tile have each lost a port
+                                (``tests/cases/handoff_lost_ports.tsv``),
+                                which must fail
 ==============================  ===============================================
 
 The hand-off reads the layouts as they stand and never starts the flow.
-A missing input stops it before the manifest is written. The three sessions
-of the group's views can run side by side under ``make -j``, and each takes
-under 15 s on four threads. Step times go to ``build/handoff/work/times.txt``
-beside the logs of each step.
+A missing input stops it before the manifest is written. Each session of the
+views takes 8 to 12 s on four threads, and the whole hand-off about 1.5
+minutes. The sessions can run side by side under ``make -j``, at four
+threads each. Step times go to ``build/handoff/work/times.txt`` beside the
+logs of each step.

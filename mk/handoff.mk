@@ -5,6 +5,7 @@ HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 
 # The layouts come from the flow's own targets, so a hand-off is never older than
 # the sources.
@@ -16,8 +17,8 @@ HANDOFF_FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF_
 # FILES BY TARGET
 HANDOFF_SETS := layout group-views tile-views constraints netlists parasitics insertion
 HANDOFF_layout := agu_group.gds agu_tile.gds
-HANDOFF_group-views := agu_group.lef $(HANDOFF_CORNERS:%=agu_group_%.lib)
-HANDOFF_tile-views := agu_tile.lef $(HANDOFF_CORNERS:%=agu_tile_%.lib)
+HANDOFF_group-views := agu_group.lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=agu_group_$(mode)_%.lib))
+HANDOFF_tile-views := agu_tile.lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=agu_tile_$(mode)_%.lib))
 HANDOFF_constraints := $(foreach level,agu_group agu_tile,$(level).sdc $(level)_func.sdc $(level)_shift.sdc)
 HANDOFF_netlists := agu_group.v agu_tile.v
 HANDOFF_parasitics := $(foreach level,agu_group agu_tile,$(HANDOFF_CORNERS:%=$(level)_%.spef))
@@ -46,27 +47,53 @@ endef
 $(eval $(call handoff_copy,agu_group.gds,$(HANDOFF_GROUP)/final.gds))
 $(eval $(call handoff_copy,agu_tile.gds,$(HANDOFF_TILE)/final.gds))
 
-# GROUP VIEWS
-# One session a corner, as for the tile. The slow session writes the LEF too.
-HANDOFF_VIEW_INPUTS := $(HANDOFF_GROUP)/13_final.odb flow/group/abstract.tcl flow/group/settings.tcl \
-  flow/settings.tcl constraints/agu_group.sdc /opt/signoff/sdc.tcl
+# TILE VIEWS
+# The functional models are those that the group's flow read, with the library named
+# by mode like the file. The shift models are written here, a session a corner.
+$(eval $(call handoff_copy,agu_tile.lef,$(HANDOFF_TILE_VIEWS)/agu_tile.lef))
 
-define group_views
-$(HANDOFF)/agu_group_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF)/agu_group.lef) &: $(HANDOFF_VIEW_INPUTS) \
-  $(HANDOFF_TILE_VIEWS)/agu_tile_$(1).lib
-	rm -rf $(HANDOFF_WORK)/$(1)
-	$$(call handoff_timed,agu_group_$(1),ABSTRACT_CORNER=$(1) ABSTRACT_DB=$(HANDOFF_GROUP)/13_final.odb \
-	  ABSTRACT_TILE_VIEWS=$(HANDOFF_TILE_VIEWS) ABSTRACT_SDC=constraints/agu_group.sdc \
-	  ABSTRACT_OUT=$(HANDOFF_WORK)/$(1) ABSTRACT_THREADS=$(HANDOFF_THREADS) \
-	  $$(call place_and_route,flow/group/abstract.tcl))
-	mv $(HANDOFF_WORK)/$(1)/agu_group_$(1).lib$(if $(filter SS,$(1)), $(HANDOFF_WORK)/$(1)/agu_group.lef) $(HANDOFF)/
+define tile_func_view
+$(HANDOFF)/agu_tile_func_$(1).lib: $(HANDOFF_TILE_VIEWS)/agu_tile_$(1).lib
+	$$(call handoff_timed,agu_tile_func_$(1).lib,sed 's/^library (agu_tile_$(1))/library (agu_tile_func_$(1))/' $$< > $$@.part \
+	  && grep -q '^library (agu_tile_func_$(1))' $$@.part && mv $$@.part $$@)
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call group_views,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_func_view,$(corner))))
 
-# TILE VIEWS
-$(eval $(call handoff_copy,agu_tile.lef,$(HANDOFF_TILE_VIEWS)/agu_tile.lef))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,agu_tile_$(corner).lib,$(HANDOFF_TILE_VIEWS)/agu_tile_$(corner).lib)))
+HANDOFF_TILE_INPUTS := $(HANDOFF_TILE)/final.odb flow/tile_handoff.tcl flow/group/settings.tcl flow/settings.tcl \
+  constraints/agu_tile.sdc /opt/signoff/sdc.tcl
+
+define tile_shift_view
+$(HANDOFF)/agu_tile_shift_$(1).lib: $(HANDOFF_TILE_INPUTS) constraints/agu_tile_shift.sdc
+	rm -rf $(HANDOFF_WORK)/tile_shift_$(1)
+	$$(call handoff_timed,agu_tile_shift_$(1),VIEWS_MODE=shift VIEWS_CORNER=$(1) VIEWS_DB=$(HANDOFF_TILE)/final.odb \
+	  VIEWS_OUT=$(HANDOFF_WORK)/tile_shift_$(1) VIEWS_THREADS=$(HANDOFF_THREADS) \
+	  $$(call place_and_route,flow/tile_handoff.tcl))
+	mv $(HANDOFF_WORK)/tile_shift_$(1)/agu_tile_shift_$(1).lib $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_shift_view,$(corner))))
+
+# GROUP VIEWS
+# A session a mode and corner, each reading the tile's model of the same mode and
+# corner. The functional session at SS writes the LEF too.
+HANDOFF_VIEW_INPUTS := $(HANDOFF_GROUP)/13_final.odb flow/group/abstract.tcl flow/group/settings.tcl \
+  flow/settings.tcl constraints/agu_group.sdc /opt/signoff/sdc.tcl
+handoff_tile_lib = $(if $(filter func,$(1)),$(HANDOFF_TILE_VIEWS)/agu_tile_$(2).lib,$(HANDOFF)/agu_tile_shift_$(2).lib)
+
+define group_views
+$(HANDOFF)/agu_group_$(1)_$(2).lib $(if $(filter func-SS,$(1)-$(2)),$(HANDOFF)/agu_group.lef) &: $(HANDOFF_VIEW_INPUTS) \
+  constraints/agu_group_$(1).sdc $(call handoff_tile_lib,$(1),$(2))
+	rm -rf $(HANDOFF_WORK)/group_$(1)_$(2)
+	$$(call handoff_timed,agu_group_$(1)_$(2),ABSTRACT_MODE=$(1) ABSTRACT_CORNER=$(2) \
+	  ABSTRACT_DB=$(HANDOFF_GROUP)/13_final.odb ABSTRACT_TILE_LIB=$(call handoff_tile_lib,$(1),$(2)) \
+	  ABSTRACT_SDC=constraints/agu_group.sdc ABSTRACT_OUT=$(HANDOFF_WORK)/group_$(1)_$(2) \
+	  ABSTRACT_THREADS=$(HANDOFF_THREADS) $$(call place_and_route,flow/group/abstract.tcl))
+	mv $(HANDOFF_WORK)/group_$(1)_$(2)/agu_group_$(1)_$(2).lib$(if $(filter func-SS,$(1)-$(2)), \
+	  $(HANDOFF_WORK)/group_$(1)_$(2)/agu_group.lef) $(HANDOFF)/
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call group_views,$(mode),$(corner)))))
 
 # CONSTRAINTS
 # Each mode's file sources the level's common file from its own folder.
@@ -99,21 +126,31 @@ $(foreach set,$(HANDOFF_SETS),$(eval handoff-$(set): $(HANDOFF_$(set):%=$(HANDOF
 handoff: $(HANDOFF)/MANIFEST
 
 # CHECK
-# Every file of the list against the manifest and its hash, and each corner's
-# Liberty and the LEF of the group against the ports of its netlist.
-# $(call handoff_check,folder of the group's views)
+# Every file of the list against the manifest and its hash, and each level's models
+# in both modes at every corner and its LEF against the ports of its netlist.
+# $(call handoff_check,folder of the views)
 handoff_check = HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEWS=$(1) HANDOFF_FILES="$(HANDOFF_FILES)" \
-  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" sta -no_init -no_splash -exit scripts/check_handoff.tcl
+  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
+  sta -no_init -no_splash -exit scripts/check_handoff.tcl
 
 handoff-check: $(HANDOFF)/MANIFEST
 	$(call handoff_check,$(HANDOFF))
 
-# The check must refuse a Liberty that has lost a port: copies of the group's views
-# whose slow one names sync_req otherwise.
-handoff-check-fails: $(HANDOFF)/MANIFEST
-	rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad
-	cp $(HANDOFF)/agu_group.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/agu_group_%.lib) $(HANDOFF_WORK)/bad/
-	sed -i 's/pin("sync_req")/pin("sync_request")/' $(HANDOFF_WORK)/bad/agu_group_SS.lib
-	! $(call handoff_check,$(HANDOFF_WORK)/bad) > $(HANDOFF_WORK)/bad.log 2>&1
+# The check must refuse a model that has lost a port: copies of the views in which
+# each file of tests/cases/handoff_lost_ports.tsv names one port otherwise.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_VIEW_FILES := $(HANDOFF_group-views) $(HANDOFF_tile-views)
+
+handoff-check-fails: $(HANDOFF)/MANIFEST tests/cases/handoff_lost_ports.tsv
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp $(HANDOFF_VIEW_FILES:%=$(HANDOFF)/%) $(HANDOFF_BAD)/
+	while read -r file port renamed; do \
+	  grep -q "pin(\"$$port\")" $(HANDOFF_BAD)/$$file || { echo "no port $$port in $$file"; exit 1; }; \
+	  sed -i "s/pin(\"$$port\")/pin(\"$$renamed\")/" $(HANDOFF_BAD)/$$file; \
+	done < tests/cases/handoff_lost_ports.tsv
+	! $(call handoff_check,$(HANDOFF_BAD)) > $(HANDOFF_WORK)/bad.log 2>&1
 	grep "FAULT\|handoff check" $(HANDOFF_WORK)/bad.log
-	grep -q "agu_group_SS.lib lacks 1 ports: sync_req" $(HANDOFF_WORK)/bad.log
+	while read -r file port renamed; do \
+	  grep -q "$$file lacks 1 ports: $$port\$$" $(HANDOFF_WORK)/bad.log || { echo "$$file: lost port $$port not found"; exit 1; }; \
+	done < tests/cases/handoff_lost_ports.tsv
+

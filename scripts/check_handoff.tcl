@@ -2,6 +2,8 @@ set folder $::env(HANDOFF_DIR)
 set views [expr {[info exists ::env(HANDOFF_VIEWS)] ? $::env(HANDOFF_VIEWS) : $folder}]
 set expected $::env(HANDOFF_FILES)
 set corners $::env(HANDOFF_CORNERS)
+set modes $::env(HANDOFF_MODES)
+set levels {agu_group agu_tile}
 set faults {}
 
 proc fault {text} {
@@ -42,35 +44,45 @@ foreach file [dict keys $listed] {
     fault "$file is in the manifest but not expected"
   }
 }
+# A file left from an older hand-off, such as a model under its former name.
+foreach path [glob -nocomplain -types f -directory $folder *] {
+  set file [file tail $path]
+  if {$file ne "MANIFEST" && $file ni $expected} {
+    fault "$file is in the folder but not in the hand-off"
+  }
+}
 puts "Manifest: [dict size $listed] files checked"
 
 # EXPECTED PORTS
-# Bit by bit, from the declarations at the head of the group's netlist.
-set ports [dict create]
-set channel [open [file join $folder agu_group.v]]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction high low name]} {
-    if {$high eq ""} {
-      dict set ports $name $direction
-    } else {
-      for {set bit [expr {min($low, $high)}]} {$bit <= max($low, $high)} {incr bit} {
-        dict set ports "$name\[$bit\]" $direction
+# Bit by bit, from the declarations at the head of each level's netlist.
+proc netlist_ports {path} {
+  set ports [dict create]
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction high low name]} {
+      if {$high eq ""} {
+        dict set ports $name $direction
+      } else {
+        for {set bit [expr {min($low, $high)}]} {$bit <= max($low, $high)} {incr bit} {
+          dict set ports "$name\[$bit\]" $direction
+        }
       }
+    } elseif {[regexp {^\s*wire\M} $line]} {
+      break
     }
-  } elseif {[regexp {^\s*wire\M} $line]} {
-    break
   }
-}
-close $channel
-if {[dict size $ports] == 0} {
-  fault "no ports found in agu_group.v"
+  close $channel
+  if {[dict size $ports] == 0} {
+    fault "no ports found in [file tail $path]"
+  }
+  return $ports
 }
 
-proc compare {what found} {
-  set missing [lmap port [dict keys $::ports] { if {[dict exists $found $port]} continue; set port }]
-  set extra [lmap port [dict keys $found] { if {[dict exists $::ports $port]} continue; set port }]
+proc compare {what ports found} {
+  set missing [lmap port [dict keys $ports] { if {[dict exists $found $port]} continue; set port }]
+  set extra [lmap port [dict keys $found] { if {[dict exists $ports $port]} continue; set port }]
   set turned [lmap port [dict keys $found] {
-    if {![dict exists $::ports $port] || [dict get $found $port] eq [dict get $::ports $port]} continue
+    if {![dict exists $ports $port] || [dict get $found $port] eq [dict get $ports $port]} continue
     set port
   }]
   if {[llength $missing]} {
@@ -85,42 +97,49 @@ proc compare {what found} {
   puts "$what: [dict size $found] ports"
 }
 
-# LIBERTY
-# Each corner's view must load, name its own library and carry core_clk as a clock.
-foreach corner $corners {
-  set library agu_group_$corner
-  if {[catch { read_liberty [file join $views $library.lib] } message]} {
-    fault "$library.lib does not load: $message"
-    continue
-  }
-  set cell [get_lib_cells -quiet $library/agu_group]
-  if {![llength $cell]} {
-    fault "$library.lib has no cell agu_group in a library of that name"
-    continue
-  }
-  set found [dict create]
-  foreach pin [get_lib_pins -quiet $library/agu_group/*] {
-    set direction [get_property $pin direction]
-    if {$direction in {input output inout} && ![$pin is_bus]} {
-      dict set found [get_name $pin] $direction
+foreach level $levels {
+  set ports [netlist_ports [file join $folder $level.v]]
+
+  # LIBERTY
+  # Each mode's view at each corner must load, name its own library and carry
+  # core_clk as a clock.
+  foreach mode $modes {
+    foreach corner $corners {
+      set library ${level}_${mode}_$corner
+      if {[catch { read_liberty [file join $views $library.lib] } message]} {
+        fault "$library.lib does not load: $message"
+        continue
+      }
+      set cell [get_lib_cells -quiet $library/$level]
+      if {![llength $cell]} {
+        fault "$library.lib has no cell $level in a library of that name"
+        continue
+      }
+      set found [dict create]
+      foreach pin [get_lib_pins -quiet $library/$level/*] {
+        set direction [get_property $pin direction]
+        if {$direction in {input output inout} && ![$pin is_bus]} {
+          dict set found [get_name $pin] $direction
+        }
+      }
+      compare $library.lib $ports $found
+      set clock [get_lib_pins -quiet $library/$level/core_clk]
+      if {![llength $clock] || ![get_property $clock is_clock]} {
+        fault "$library.lib does not mark core_clk as a clock"
+      }
     }
   }
-  compare $library.lib $found
-  set clock [get_lib_pins -quiet $library/agu_group/core_clk]
-  if {![llength $clock] || ![get_property $clock is_clock]} {
-    fault "$library.lib does not mark core_clk as a clock"
-  }
-}
 
-# LEF
-set found [dict create]
-set lef [read_file [file join $views agu_group.lef]]
-foreach {-> name direction use} [regexp -all -inline -line {^  PIN (\S+)\n    DIRECTION (\w+) ;\n    USE (\w+) ;} $lef] {
-  if {$use ni {POWER GROUND}} {
-    dict set found $name [string tolower $direction]
+  # LEF
+  set found [dict create]
+  set lef [read_file [file join $views $level.lef]]
+  foreach {-> name direction use} [regexp -all -inline -line {^  PIN (\S+)\n    DIRECTION (\w+) ;\n    USE (\w+) ;} $lef] {
+    if {$use ni {POWER GROUND}} {
+      dict set found $name [string tolower $direction]
+    }
   }
+  compare $level.lef $ports $found
 }
-compare agu_group.lef $found
 
 if {[llength $faults]} {
   puts "handoff check: [llength $faults] faults"

@@ -1,6 +1,7 @@
 source flow/group/settings.tcl
 
 set corner $::env(ABSTRACT_CORNER)
+set mode $::env(ABSTRACT_MODE)
 set out $::env(ABSTRACT_OUT)
 file mkdir $out
 set_thread_count $::env(ABSTRACT_THREADS)
@@ -8,10 +9,10 @@ set_thread_count $::env(ABSTRACT_THREADS)
 # LIBRARIES
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output and hide hold misses above the group. The SRAMs sit
-# inside the tiles, so the group reads the cell libraries and the tile's view.
+# inside the tiles, so the group reads the cell libraries and the tile's view of the
+# same mode.
 set cell_libs [lrange [corner_libs $corner] 0 end-[llength $macro_libs]]
-set tile_lib [file join $::env(ABSTRACT_TILE_VIEWS) agu_tile_$corner.lib]
-foreach lib [concat $cell_libs [list $tile_lib]] {
+foreach lib [concat $cell_libs [list $::env(ABSTRACT_TILE_LIB)]] {
   read_liberty $lib
 }
 
@@ -35,30 +36,38 @@ read_spef $spef
 file delete $spef
 
 # CONSTRAINTS
-# The model is written from a copy of the functional constraints without
-# set_driving_cell, which would count the clock port's driver into every arc.
-# They are read after the parasitics, so that the port budgets count from the
-# mean arrival on the extracted wires.
+# The mode's file is read beside a copy of the common file without set_driving_cell,
+# which would count the clock port's driver into every arc. They are read after the
+# parasitics, so that the port budgets count from the mean arrival on the extracted
+# wires.
+set sdc_dir [file join $out sdc]
+file mkdir $sdc_dir
 set channel [open $::env(ABSTRACT_SDC)]
 set lines [split [read $channel] \n]
 close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
-set sdc [file join $out agu_group_func_undriven.sdc]
-set channel [open $sdc w]
-puts $channel "set group_mode func"
-puts $channel [join $kept \n]
+set channel [open [file join $sdc_dir [file tail $::env(ABSTRACT_SDC)]] w]
+puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $channel
+file copy -force [file join [file dirname $::env(ABSTRACT_SDC)] agu_group_$mode.sdc] $sdc_dir
 
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc [file join $sdc_dir agu_group_$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # SLACK
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# CLOCK ARRIVALS
+# The mean register arrivals that the port budgets count from, and the forwarded
+# clock at its pin.
+puts [format "mean arrival: core_clk %.1f ps, cfg_clk %.1f ps" \
+  [mean_clock_arrival core_clk] [mean_clock_arrival cfg_clk]]
+report_arrival -digits 1 [get_ports cfg_clk_out]
+
 # VIEWS
-write_timing_model -library_name agu_group_$corner -cell_name agu_group [file join $out agu_group_$corner.lib]
-if {$corner eq "SS"} {
+write_timing_model -library_name agu_group_${mode}_$corner -cell_name agu_group \
+  [file join $out agu_group_${mode}_$corner.lib]
+if {$mode eq "func" && $corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $out agu_group.lef]
 }
