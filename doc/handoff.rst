@@ -50,13 +50,73 @@ Files
      - Parasitics of each level's own wires. A tile's parasitics are read
        at each of the eight instances (``u_tile0`` to ``u_tile7``).
    * - ``insertion.rst``
-     - Clock insertion of each tile and SRAM, in both modes at SS and FF.
+     - Clock insertion of each tile and SRAM, in both modes at SS and FF. The
+       copy in the repository is the Clock insertion note, made from the
+       layouts of a named run.
    * - ``MANIFEST``
      - Each file above with its SHA-256 and the make target that built it.
 
 The netlists contain filler and tap cells, which have no logic and no
 timing view. A tool that reads them against the cell libraries alone will
 warn about them and can leave them as empty boxes.
+
+Port budgets of the tile
+------------------------
+
+The tile is timed alone against these budgets, which its constraints
+(``agu_tile.sdc``) set and its sign-off configuration checks. Each counts from
+the mean ``core_clk`` arrival at the tile's registers, with every input driven
+by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF. The least delay
+is 0 for every port in both modes. The plan derives them (Ports and budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - direction
+     - func, most (ps)
+     - shift, most (ps)
+   * - ``xin_valid``, ``xin_tag``, ``xin_data``
+     - spine
+     - in
+     - 550
+     - 4,000
+   * - ``cfg_req_*``, ``core_rst_n``
+     - spine
+     - in
+     - 500
+     - 4,000
+   * - ``cfg_rsp_*``, ``stat_done``, ``stat_err``
+     - spine
+     - out
+     - 500
+     - 4,000
+   * - ``rd_req_valid``, ``rd_req_addr``, ``rd_rsp_ready``
+     - outer
+     - in
+     - 500
+     - 4,000
+   * - ``rd_req_ready``, ``rd_rsp_valid``, ``rd_rsp_data``
+     - outer
+     - out
+     - 500
+     - 4,000
+   * - ``scan_en``
+     - spine
+     - in
+     - 500
+     - held at 1
+   * - ``scan_in``
+     - outer
+     - in
+     - 500
+     - 4,000
+   * - ``scan_out``
+     - outer
+     - out
+     - 500
+     - 4,000
 
 Corners and modes
 -----------------
@@ -130,7 +190,10 @@ the same hash.
 The insertion table is read from the flat timing of the group, in which both
 levels are read with their own parasitics. It gives the least, mean and
 most arrival over each tile's registers and SRAMs, and each SRAM's own
-arrival.
+arrival. Where the two modes give the same arrivals, the shift mode is one
+line. ``make handoff-insertion-doc RUN=R14`` writes the same table as the
+Clock insertion note in ``doc/``, with the run named in its first lines, and
+is run again after each rebuild of the group's layout.
 
 Estimates
 ---------
@@ -157,6 +220,8 @@ Target                          What it does
                                 model of both levels in both modes, comparing
                                 its ports and the LEF's with the level's
                                 netlist
+``make handoff-insertion-doc``  writes the Clock insertion note from the flat
+                                timing logs, with the run given as ``RUN``
 ``make handoff-check-fails``    runs the check on copies of the views in
                                 which a functional model of the group and a
                                 shift model of the tile have each lost a port

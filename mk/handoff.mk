@@ -25,7 +25,7 @@ HANDOFF_parasitics := $(foreach level,agu_group agu_tile,$(HANDOFF_CORNERS:%=$(l
 HANDOFF_insertion := insertion.rst
 HANDOFF_FILES := $(foreach set,$(HANDOFF_SETS),$(HANDOFF_$(set)))
 
-.PHONY: handoff handoff-check handoff-check-fails $(HANDOFF_SETS:%=handoff-%)
+.PHONY: handoff handoff-check handoff-check-fails handoff-insertion-doc $(HANDOFF_SETS:%=handoff-%)
 
 # $(call handoff_timed,step,command): the run time goes to times.txt beside the logs.
 define handoff_timed
@@ -154,3 +154,10 @@ handoff-check-fails: $(HANDOFF)/MANIFEST tests/cases/handoff_lost_ports.tsv
 	  grep -q "$$file lacks 1 ports: $$port\$$" $(HANDOFF_WORK)/bad.log || { echo "$$file: lost port $$port not found"; exit 1; }; \
 	done < tests/cases/handoff_lost_ports.tsv
 
+# INSERTION DOCUMENT
+# The committed copy of the insertion table, which names the run that built the layouts.
+handoff-insertion-doc: scripts/insertion_table.py $(HANDOFF_FLAT_LOGS)
+	@test -n "$(RUN)" || { echo "handoff-insertion-doc: name the run of the layouts, as RUN=R14"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/insertion_table.py --run $(RUN) --generator "make handoff-insertion-doc RUN=$(RUN)" \
+	  $(HANDOFF_FLAT_LOGS) > $(HANDOFF_WORK)/insertion_doc.part && mv $(HANDOFF_WORK)/insertion_doc.part doc/insertion.rst
