@@ -244,6 +244,37 @@ Ports and budgets
 The tile's budgets leave 450 to 500 ps inside the tile, where each input is
 registered beside its pin and each output comes from a register.
 
+Tile budgets
+~~~~~~~~~~~~
+
+Every path between a tile and the group runs from a register on one side to a
+register on the other in one cycle of 1,000 ps, and both levels count their
+budgets from the mean ``core_clk`` arrival at their own registers. A tile's
+budget is therefore the group's part of the path: the group's register, its
+wire and buffers, and the chip's share where the path leaves the group. The
+least delay is 0 at every tile port.
+
+- Ingress, 550 ps. The column station launches at E2 and the tile's ingress
+  register captures at E3. The group's part is the station's clock offset,
+  up to 60 ps after the tile's ingress registers, its clock-to-output, and
+  up to 100 um of M5 or M7 wire from the spine to the tile's spine pins. That
+  leaves 450 ps, less the 30 ps of setup uncertainty, from the pin to the
+  ingress register beside it.
+- Configuration, status and ``core_rst_n``, 500 ps each way. The bridge's core
+  half, the sync merge and the reset synchronizers are registers in the spine
+  and the west bay, so the group's part is a register and a spine wire, and
+  the cycle is split evenly.
+- Read port, 500 ps each way. The chip has 450 ps outside the group, and the
+  group adds the 4 um strip between its edge and the tile's outer edge, with
+  the read-port buffers, which we count as 50 ps.
+- Scan ports, 500 ps in the functional mode. The chains reach the group's
+  pins through the same strips as the read ports, and the group gives its
+  scan ports the read ports' 450 ps. ``scan_en`` comes along the spine from
+  the west edge and takes the spine's 500 ps.
+- Shift mode, 4,000 ps on every port at both levels, of the 10 ns period.
+  Shift paths are a register, a scan mux and a wire, so these budgets are
+  not tight.
+
 IR drop
 -------
 
@@ -256,35 +287,67 @@ before their logic.
 Cells
 -----
 
+The plan's counts are cells as placed. The measured counts by unit come from
+the first synthesis (R01), a generic mapping with hierarchy kept, because the
+flow's synthesis flattens the tile and gives totals only. The totals are
+those of the frozen RTL (commit 5c11ad3) in R12, counted as the block
+targets count cells, without taps, tie cells and fill.
+
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells, as placed (plan)
+     - plan, as placed
+     - measured
    * - tile ingress register and stream select
      - 4,000
+     - 3,240 (R01)
    * - window map, arm queue and binding
      - 2,500
+     - 2,233 with the sequencer (R01)
    * - staging control and side table
      - 2,000
+     - 3,923 (R01)
    * - contexts, 4 of them
      - 8,500
+     - 7,751 with the context match (R01)
    * - address stage and crossbar
      - 2,500
+     - 4,990 (R01)
    * - read port, configuration, status
      - 1,500
+     - 909 for the registers (R01)
+   * - landing, skid buffers, descriptor table
+     - in the line above
+     - 3,695 (R01)
    * - hold and clock buffers
      - 3,000
-   * - tile
+     - 2,578 hold buffers (R12), clock buffers not counted
+   * - tile, synthesized
+     - 
+     - 26,345 (R12)
+   * - tile, final
      - 24,000
+     - 31,773 and 2,696 taps (R12)
    * - group: west bay and stations
      - 3,500
+     - not counted by unit
    * - group: repeaters, hold and clock buffers
      - 6,000
+     - 6,143 hold buffers alone (R12)
    * - group: AXI block, bridge, configuration bus, sync, resets
      - 3,500
-   * - group (own cells)
+     - not counted by unit
+   * - group (own cells), final
      - 13,000
+     - 19,392 (R12)
 
-The context count is a parameter from 4 to 8. We build 4, and set it at the
-first synthesis to come nearest 24,000 cells a tile as placed.
+The context count is a parameter from 4 to 8, and the plan set it at the
+first synthesis to come nearest 24,000 cells a tile as placed. With 4
+contexts, the least that the requirements accept, the tile synthesizes to
+26,345 cells and is above the estimate even there, so the count stays at 4.
+The units over the plan are staging, with its per-lane side table of 512 bits
+and the replay search, and the address stage and crossbar, with the 4-to-8
+crossbar and its pipeline flops. The group's own cells are over the plan
+mostly by its hold buffers, which the ingress and read ports need against
+the group's mean clock arrival (Clocks).
