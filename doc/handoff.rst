@@ -6,7 +6,8 @@ contains eight placed copies of the hardened partition ``agu_tile``. We hand
 off both levels, so that the chip can be read either with the group as one
 abstract or flat, with each tile's own netlist and parasitics under the
 group's. Every file is built from the routed layouts into ``build/handoff``
-by ``make handoff``.
+by ``make handoff``. The integration notes give the pins, clocks, budgets,
+resets, scan chains and supply as the chip sees them.
 
 Files
 -----
@@ -24,7 +25,7 @@ Files
      - Layout of the tile.
    * - ``agu_group.lef``
      - Abstract of the group: outline, signal pins on M4 to M7 at the
-       edges, and the 36 supply straps of each rail on M9 as its pins. Every
+       edges, and the 69 supply straps of each rail on M9 as its pins. Every
        layer is obstructed over the whole outline, so the chip routes no
        wire across the group.
    * - ``agu_group_func_SS.lib``, ``_TT``, ``_FF``

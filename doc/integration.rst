@@ -1,0 +1,363 @@
+Integration notes
+=================
+
+``agu_group`` is a hard macro of 742.932 x 310.230 um that receives the
+exchange at its west edge, lands it in eight tiles and serves each tile's
+read port at its north or south edge. Configuration comes in at the east
+edge over AXI4-Lite, clocked by ``cfg_clk_out``, which the group forwards.
+This note gives what the chip needs to place, clock, time and supply it.
+The views themselves and how they are made are described in the hand-off
+note, and the ports' behaviour in the interface note.
+
+Every figure names the run that measured it (R12 and R14 are the two clean
+sign-off builds, with the same layouts). The group's clock tree is to be
+rebuilt, so the clock arrivals below are kept in tables of their own, each
+row with its run, and will be replaced by the next run's.
+
+Outline and pins
+----------------
+
+The outline is the group's die, 742.932 um wide and 310.230 um high
+(230,480 um2), with its origin at the south-west corner in R0. Signal pins
+sit on the four edges on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+     - position (um, along the edge from the origin)
+   * - ``xin_valid``, ``xin_tag``, ``xin_data``
+     - west
+     - M4, M6
+     - y = 132.4 to 177.8, across the spine
+   * - ``sync_req``, ``core_rst_n``, ``cfg_rst_n``, ``scan_en``,
+       ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - west
+     - M4, M6
+     - y = 139.7 to 170.0
+   * - ``core_clk``
+     - north
+     - M7
+     - x = 371.472, on the die's centre line
+   * - ``rdK_*``, K = 0 to 3
+     - north
+     - M5, M7
+     - x = 78.4 to 155.3, 257.7 to 334.6, 436.9 to 513.8, 616.2 to 693.1,
+       over tiles 0 to 3
+   * - ``rdK_*``, K = 4 to 7
+     - south
+     - M5, M7
+     - the same x ranges, under tiles 4 to 7
+   * - ``scan_in``, ``scan_out``, chains 4 to 27
+     - north
+     - M5, M7
+     - beside the read ports of tiles 0 to 3
+   * - ``scan_in``, ``scan_out``, chains 28 to 51
+     - south
+     - M5, M7
+     - beside the read ports of tiles 4 to 7
+   * - ``axi_*``, ``irq``, ``cfg_clk_out``
+     - east
+     - M4, M6
+     - y = 132.6 to 177.5
+
+The LEF obstructs every metal layer (M1 to M9) and the threshold-voltage
+layers over the whole outline. The chip therefore places no cell and routes
+no wire over the group, and reaches it only at its pins.
+
+Orientation
+-----------
+
+The group is signed off in R0 only. Inside it, tiles 0 to 3 are placed in
+R0 and tiles 4 to 7 in MX, so the tile's own views are used in both
+orientations. A mirrored copy of the group has the same netlist, parasitics
+and timing models, because no wire changes length. What changes is where
+things are:
+
+- MY puts the ingress and the west pins on the east edge and the AXI4-Lite
+  port on the west edge. ``core_clk`` stays on the centre line.
+- MX puts ``core_clk`` and the read ports of tiles 0 to 3 on the south edge,
+  and those of tiles 4 to 7 on the north edge.
+- In both, the M9 straps keep their pitch, but their offsets count from the
+  opposite edge, so the chip's grid must be checked against them again.
+
+DRC, LVS and the drop analysis have not been run on a mirrored copy.
+
+Clocks
+------
+
+``core_clk`` enters at the north pin and runs down the channel between tiles
+1 and 2 to the spine centre, where the group's tree branches to the tiles'
+clock pins, the column stations and the west bay. ``cfg_clk`` is divided by two from
+``core_clk`` beside the clock root and is forwarded on ``cfg_clk_out``,
+which clocks the chip's AXI4-Lite master.
+
+The port budgets of the core domain count from the mean ``core_clk``
+arrival over the group's own registers. For them to hold, the chip's
+registers on the far side of ``xin``, ``sync_req`` and the read ports must
+be clocked at that mean. Their clock must therefore arrive later than
+``core_clk`` at the group's pin by the mean in the table, at each corner.
+The means differ between SS and FF, so a chip tree that matches one corner
+exactly leaves the difference at the other as skew.
+
+.. list-table:: ``core_clk`` from the group's pin, in ps, midway between early and late
+   :header-rows: 1
+
+   * - sinks
+     - SS
+     - FF
+     - run
+   * - every register and SRAM, least to most
+     - 393.4 to 465.5
+     - 255.3 to 299.0
+     - R14
+   * - the 88 SRAM clock pins, least to most
+     - 404.9 to 429.1
+     - 264.9 to 279.9
+     - R14
+   * - the group's own 3,430 registers, mean
+     - 438.6
+     - 282.3
+     - R14
+   * - the ingress bay's 594 registers (``xin``, ``sync_req``)
+     - 403.3 to 407.5
+     - 265.8 to 270.4
+     - R14
+   * - the 150 ``cfg_clk`` registers, least to most
+     - 440.1 to 477.1
+     - 287.5 to 308.3
+     - R14
+
+These come from the flat timing of both levels, with every input driven as
+the constraints assume. Each tile's range and each SRAM's own arrival are
+in the Clock insertion note. The timing models are written without the
+clock pin's driver, and their sessions give the group's own mean as
+429.3 ps at SS, 332.4 ps at TT and 278.1 ps at FF (R14 layout).
+
+The AXI4-Lite budgets count from ``cfg_clk_out`` at its pin. The master's
+own clock tree behind the pin therefore counts into its budgets. The edge
+at the pin comes 439.8 to 528.8 ps after ``core_clk`` at its pin at SS and
+286.8 to 339.2 ps at FF, early to late (hand-off sessions on the R14
+layout, without the clock pin's driver). ``cfg_clk_out`` runs at 500 MHz in
+the functional mode and follows ``core_clk`` at 100 MHz in shift. It stops
+low during a joint reset (Resets).
+
+Port budgets
+------------
+
+Each budget is the chip's share of a one-cycle path, counted from the clock
+edge at the group's mean register arrival (``core_clk`` and ``cfg_clk``) or
+at the ``cfg_clk_out`` pin. For an input it is the most that the chip may
+take from its clock edge to the group's pin, and for an output the most
+that the chip may take from the pin to its register, setup included. The
+least is 0 everywhere. The group's hold checks take an input that changes
+at the clock edge, and give an output that changes no earlier than the
+edge. The group was timed with a ``BUFx4_ASAP7_75t_R``
+driving every input, ``core_clk`` included, 5 fF on every output, 30 ps of
+setup and 10 ps of hold uncertainty, and 5% derates (10% on the SRAMs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - in (ps)
+     - out (ps)
+   * - ingress
+     - ``xin_valid``, ``xin_tag``, ``xin_data``
+     - ``core_clk``
+     - 650
+     - 
+   * - exchange done
+     - ``sync_req``
+     - ``core_clk``
+     - 
+     - 650
+   * - read ports
+     - ``rdK_req_valid``, ``rdK_req_addr``, ``rdK_rsp_ready``; ``rdK_req_ready``,
+       ``rdK_rsp_valid``, ``rdK_rsp_data``
+     - ``core_clk``
+     - 450
+     - 450
+   * - AXI4-Lite
+     - ``axi_*``, ``irq``
+     - ``cfg_clk_out`` at its pin
+     - 1,000
+     - 1,000
+   * - scan, chains 0 to 2 and 4 to 51
+     - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``core_clk``
+     - 450
+     - 450
+   * - scan, chain 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``cfg_clk``
+     - 450
+     - 450
+
+In shift mode every clocked port has 4,000 ps each way of the 10 ns period,
+against the same clocks. ``scan_mode`` is static and has no budget. The
+resets are asynchronous and have no budget at the chip. Inside the group
+each reaches its first synchronizer stage within 800 ps of its pin, and
+neither has a hold check. Setup slack on
+these budgets was +14.7 ps at SS and hold slack +10.4 ps at FF with the
+tiles read through their models, and +25.6 ps and +6.2 ps in flat timing
+(R12, again in R14).
+
+Resets
+------
+
+Both resets are asynchronous, active low and synchronized inside the group,
+each in its own domain. At power-on both are asserted together for at
+least 12 ``core_clk`` cycles with the clock running. Either may end first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - shortest
+     - the group leaves it
+     - first access
+   * - ``core_rst_n`` alone
+     - 2 ``core_clk`` cycles
+     - at most 6 cycles after the pin rises
+     - a read request once ``rdK_req_ready`` rises. AXI4-Lite readies stay
+       low while the reset lasts, and a descriptor must be written again
+       before its slot is armed.
+   * - ``cfg_rst_n`` alone
+     - 2 ``cfg_clk`` cycles
+     - at most 6 ``cfg_clk`` cycles after the pin rises
+     - an AXI4-Lite transfer once its ready rises, which waits until the
+       core half of the bridge is idle. Exchange traffic goes on.
+   * - both together
+     - 12 ``core_clk`` cycles at power-on
+     - the core domain as alone. If both pins are first sampled high at the
+       same edge, the cfg domain leaves exactly 8 cycles (4 ``cfg_clk``
+       cycles) after it, at the fourth rising edge of ``cfg_clk_out``.
+     - as for each reset alone
+
+During a joint reset ``cfg_clk_out`` stops. Counted from the first
+``core_clk`` edge that samples both pins low, it toggles up to the ninth
+edge and is low from the tenth. It rises again at the second edge after an
+edge samples either pin high, and the cfg domain then stays in reset for
+three rising edges of ``cfg_clk_out``. A joint reset that ends before the
+clock stops leaves it running. The chip's master must not count on
+``cfg_clk_out`` edges during a joint reset, and sees ``irq`` and the AXI4-Lite
+outputs undefined until the first rising edge of ``cfg_clk_out`` after a
+reset held from power-on. In the first cycle after any reset ends, a port
+whose ready is high accepts a transfer.
+
+Test mode
+---------
+
+``scan_mode`` is static: low in the functional mode and high in shift, where
+it makes ``cfg_clk`` follow ``core_clk``. ``scan_en`` is high while shifting
+and low for capture and in the functional mode. ``core_clk`` runs at
+100 MHz in shift. The group has 52 chains, of 40,780 flops in all (R14).
+No chain crosses a tile boundary or mixes clocks, and the divider and the
+reset synchronizers are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - owner
+     - clock
+     - flops a chain
+   * - 0, 1, 2
+     - group
+     - ``core_clk``
+     - 1,138, 1,139, 1,139
+   * - 3
+     - group
+     - ``cfg_clk``
+     - 148
+   * - 4 + 6K to 9 + 6K
+     - tile K, K = 0 to 7
+     - ``core_clk``
+     - 775 or 776 (4,652 a tile)
+
+Only shifting has been simulated on the routed netlists, through all 52
+chains (R12). Capture has not.
+
+Supply
+------
+
+The group's supply pins are straps on M9, which run north to south from
+y = 0.53 um to 309.70 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - straps
+     - width (um)
+     - pitch (um)
+     - first strap's west edge (um)
+   * - VDD
+     - 69
+     - 1.6
+     - 10.8
+     - 6.34
+   * - VSS
+     - 69
+     - 1.6
+     - 10.8
+     - 3.74
+
+At the sustained workload the group takes 533.8 mW (R12), of which each
+tile 64.8 mW and the group's own cells about 15 mW. At the 0.70 V of the
+drop analysis that is 762.6 mA on each rail, or about 11 mA a strap if it
+spreads evenly.
+
+The specification allows 3% of static drop on each rail, which we split
+into 1.5% inside the tile and 1.5% in the group, because the two add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - group, with each tile's load
+     - tile, in its own run
+     - sum
+     - limit
+   * - VDD
+     - 0.64% (4.47 mV)
+     - 0.45% (3.13 mV)
+     - 1.09%
+     - 3%
+   * - VSS
+     - 0.59% (4.13 mV)
+     - 0.47% (3.26 mV)
+     - 1.06%
+     - 3%
+
+These are the R12 figures, which R14 gave again. The chip's own drop to the
+M9 straps comes on top, and has not been analysed.
+
+The tile's LEF gives each of its supply straps as segments one group M7
+pitch (10.8 um) long. The group's drop analysis puts a hardened block's
+current at the middle of each of its supply shapes, and with whole straps
+all of a tile's current came in on one column and the drop read 2.46% (R09).
+In the GDS each strap is one continuous piece of metal, as in the tile's
+own layout. A tool that reads the tile's LEF for connectivity sees the
+segments abut.
+
+Estimates
+---------
+
+The kit's SRAM views are typical only and are read at every corner. The
+following rest on them and are estimates:
+
+- the SRAM arcs in the tile's and the group's timing models at SS and FF,
+  for which the constraints carry twice the cells' derate;
+- the SRAM rows of the Clock insertion note and the SRAM clock pins in the
+  table above, whose pin load comes from the same view;
+- the power, 533.8 mW, of which the SRAMs are the larger part, and with it
+  the currents and the drops above.
+
+The SRAMs have no layout in the kit, so their cells are empty in both GDS
+files.
