@@ -52,7 +52,7 @@ Files
        at each of the eight instances (``u_tile0`` to ``u_tile7``).
    * - ``insertion.rst``
      - Clock insertion of each tile and SRAM, in both modes at SS and FF. The
-       copy in the repository is the Clock insertion note, made from the
+       copy in the repository is the document Clock insertion, made from the
        layouts of a named run.
    * - ``MANIFEST``
      - Each file above with its SHA-256 and the make target that built it.
@@ -68,7 +68,8 @@ The tile is timed alone against these budgets, which its constraints
 (``agu_tile.sdc``) set and its sign-off configuration checks. Each counts from
 the mean ``core_clk`` arrival at the tile's registers, with every input driven
 by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF. The least delay
-is 0 for every port in both modes. The plan derives them (Ports and budgets).
+is 0 for every port in both modes. The Plan derives them (Ports and budgets,
+Tile budgets).
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +194,8 @@ levels are read with their own parasitics. It gives the least, mean and
 most arrival over each tile's registers and SRAMs, and each SRAM's own
 arrival. Where the two modes give the same arrivals, the shift mode is one
 line. ``make handoff-insertion-doc RUN=R14`` writes the same table as the
-Clock insertion note in ``doc/``, with the run named in its first lines, and
-is run again after each rebuild of the group's layout.
+document Clock insertion, with the run named in its first lines, and is run
+again after each rebuild of the group's layout.
 
 Estimates
 ---------
@@ -221,7 +222,7 @@ Target                          What it does
                                 model of both levels in both modes, comparing
                                 its ports and the LEF's with the level's
                                 netlist
-``make handoff-insertion-doc``  writes the Clock insertion note from the flat
+``make handoff-insertion-doc``  writes Clock insertion from the flat
                                 timing logs, with the run given as ``RUN``
 ``make handoff-check-fails``    runs the check on copies of the views in
                                 which a functional model of the group and a

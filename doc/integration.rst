@@ -6,8 +6,8 @@ exchange at its west edge, lands it in eight tiles and serves each tile's
 read port at its north or south edge. Configuration comes in at the east
 edge over AXI4-Lite, clocked by ``cfg_clk_out``, which the group forwards.
 This note gives what the chip needs to place, clock, time and supply it.
-The views themselves and how they are made are described in the hand-off
-note, and the ports' behaviour in the interface note.
+The views themselves and how they are made are described in Hand-off views,
+and the ports' behaviour in Interface and behaviour.
 
 Every figure names the run that measured it (R12 and R14 are the two clean
 sign-off builds, with the same layouts). The group's clock tree is to be
@@ -132,7 +132,7 @@ exactly leaves the difference at the other as skew.
 
 These come from the flat timing of both levels, with every input driven as
 the constraints assume. Each tile's range and each SRAM's own arrival are
-in the Clock insertion note. The timing models are written without the
+in Clock insertion. The timing models are written without the
 clock pin's driver, and their sessions give the group's own mean as
 429.3 ps at SS, 332.4 ps at TT and 278.1 ps at FF (R14 layout).
 
@@ -142,7 +142,7 @@ at the pin comes 439.8 to 528.8 ps after ``core_clk`` at its pin at SS and
 286.8 to 339.2 ps at FF, early to late (hand-off sessions on the R14
 layout, without the clock pin's driver). ``cfg_clk_out`` runs at 500 MHz in
 the functional mode and follows ``core_clk`` at 100 MHz in shift. It stops
-low during a joint reset (Resets).
+low during a joint reset (see Resets below).
 
 Port budgets
 ------------
@@ -354,8 +354,8 @@ following rest on them and are estimates:
 
 - the SRAM arcs in the tile's and the group's timing models at SS and FF,
   for which the constraints carry twice the cells' derate;
-- the SRAM rows of the Clock insertion note and the SRAM clock pins in the
-  table above, whose pin load comes from the same view;
+- the SRAM rows of Clock insertion and the SRAM clock pins in the table
+  above, whose pin load comes from the same view;
 - the power, 533.8 mW, of which the SRAMs are the larger part, and with it
   the currents and the drops above.
 
