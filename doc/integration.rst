@@ -9,8 +9,8 @@ This note gives what the chip needs to place, clock, time and supply it.
 The views themselves and how they are made are described in Hand-off views,
 and the ports' behaviour in Interface and behaviour.
 
-Every figure names the run that measured it (R12 and R14 are the two clean
-sign-off builds, with the same layouts). The group's clock tree is to be
+Every figure names the run that measured it. R12 and R14 are the two clean
+sign-off builds, and gave the same figures. The group's clock tree is to be
 rebuilt, so the clock arrivals below are kept in tables of their own, each
 row with its run, and will be replaced by the next run's.
 
