@@ -328,7 +328,7 @@ targets count cells, without taps, tie cells and fill.
      - 26,345 (R12)
    * - tile, final
      - 24,000
-     - 31,773 and 2,696 taps (R12)
+     - 31,773 (R12), and 2,696 taps (R14)
    * - group: west bay and stations
      - 3,500
      - not counted by unit
