@@ -141,9 +141,39 @@ reach of a few buffers. The group's tree runs from the north-edge port
 down the channel between tiles 1 and 2 to the spine centre, then as a tree
 matched in wire length to the eight tile clock pins, the stations and the
 west bay. It allows for each tile's own insertion at its clock pin, in R0
-and in MX. The stations are clocked 40 to 60 ps after the tiles' ingress
-registers, which gives the E2 to E3 transfer its hold margin without
-buffers.
+and in MX.
+
+Station window. Each station is clocked at an offset from the ingress
+registers of its two tiles, measured midway between early and late. The
+offset is made by cells and wire in both trees, so it shrinks with the
+trees between SS and FF. The whole insertion at FF is 0.65 of that at SS
+(278.8 against 425.3 ps, R15), and we allow 5 ps on top for the two trees
+scaling apart.
+
+- Latest, +8 ps at SS and +5 ps at FF. The stations hold three quarters of
+  the group's registers and so set the group's own mean arrival, from which
+  the group's port budgets count in its sign-off. The block's mean, from
+  which flat timing counts them, lies with the tiles, 0 to 6 ps after their
+  ingress registers. A station later than this puts the group's mean after
+  the block's, and the ingress hold is then bound by flat timing, which the
+  flow does not see. With the stations 40 to 53 ps late (R12) the flow
+  needed a margin of 25 ps of its own on the 584 ingress bits, and the
+  group's hold buffers took 18% of its cell area.
+- Earliest, -60 ps at FF and -92 ps at SS. The E2 to E3 path is the
+  station's clock-to-output, an inverter, the drop to the tile's spine pin
+  and the tile's input path with its own hold buffers, which its budget
+  counting from the tile's mean needs. It has 78 ps of hold slack at FF at
+  zero offset (R15, 74 to 82 ps over the eight tiles), and keeps the
+  flow's 10 ps hold margin down to -68 ps.
+- E2 to E3 setup at SS has over 400 ps to spare anywhere in the window.
+
+The flow aims the stations at their tiles' ingress registers and the west
+bay 27 ps ahead of them, timing the taps on global routes, which read the
+stations' branch some 15 ps later than the extracted layout. In R15 the
+stations came 15.0 to 0.9 ps before their tiles at SS and 4.4 ps before to
+0.9 ps after at FF, and the bay 30 to 34 ps ahead of the group's mean at SS,
+inside the 50 ps that port registers may lie from it. flat timing lists the
+offset and the E2 to E3 slacks of every tile in both orientations.
 
 Floorplan
 ---------
@@ -256,7 +286,7 @@ least delay is 0 at every tile port.
 
 - Ingress, 550 ps. The column station launches at E2 and the tile's ingress
   register captures at E3. The group's part is the station's clock offset,
-  up to 60 ps after the tile's ingress registers, its clock-to-output, and
+  up to 8 ps after the tile's ingress registers, its clock-to-output, and
   up to 100 um of M5 or M7 wire from the spine to the tile's spine pins. That
   leaves 450 ps, less the 30 ps of setup uncertainty, from the pin to the
   ingress register beside it.

@@ -170,6 +170,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,859
+   * - R15
+     - group
+     - e928275
+     - final database and flat timing, five trials on the hold buffers' causes: 2,336 hold buffers, 7.3% of the group's cells
+     - flat +39.6
+     - 0
+     - flat +8.2
+     - 0
+     - 0
+     - 2,595
    * - CI trial
      - both
      - f864180
