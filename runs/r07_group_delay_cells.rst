@@ -1,5 +1,5 @@
 R07: kit delay cells for the group's hold repair
-===============================================
+================================================
 
 A trial build of the group's layout in a separate build folder, from commit
 05cb8e5 with the kit's four delay cells (HB1xp67 to HB4xp67, regular
