@@ -3,8 +3,9 @@ R15: the group's hold buffers at their cause
 
 Trial builds of the group's layout in the main build folder, from the tile
 views of the frozen tile, each through the final database and flat timing
-in func mode at SS and FF. The last trial is commit e928275 (flat timing
-script of 5553d15). R12's group had 6,143 hold buffers, 18.3% of its own
+in func mode at SS and FF. Trial E is commit e928275 (flat timing script
+of 5553d15), and trial F, the one kept, is E with the flow's hold margin at
+15 ps. R12's group had 6,143 hold buffers, 18.3% of its own
 cell area, against the specification's 10%, which holds at each level.
 
 Where the buffers were
@@ -116,7 +117,13 @@ Trials
    * - E
      - D without the flow's ingress margin
      - 2,336 (7.3%)
-     - kept
+     - met; the group's own sign-off timing read hold +3.5 ps at FF
+       (station 1 to the bridge, read-request inputs of tiles 2 and 6), where
+       R12 had +10.4
+   * - F
+     - E with the flow's hold margin at 15 ps instead of 10
+     - 2,385 (8.2%)
+     - kept: no group end under 10 ps at FF on the extracted layout
 
 The delay cells of R07 were not tried again. Trial B's bay could not be set
 between its position and C's, because the taps move in steps of a delay
@@ -130,39 +137,44 @@ Result
 
    * - figure
      - R12
-     - R15 (trial E)
+     - R15 (trial F)
    * - group's hold buffers
      - 6,143 cells, 521.9 um2, 18.3%
-     - 2,336 cells, 189.8 um2, 7.3%
+     - 2,385 cells, 214.6 um2, 8.2%
    * - group's cell area
      - 2,859.4 um2
-     - 2,594.5 um2
+     - 2,630.0 um2
    * - group setup, flow's own view at the final stage
      - +8.9 ps
-     - +43.4 ps
+     - +42.3 ps
    * - flat func setup at SS
      - +25.6 ps
-     - +39.6 ps
-   * - flat hold at FF (func and shift)
+     - +35.5 ps
+   * - flat hold at FF (func)
      - +6.2 ps
-     - +8.2 ps
+     - +10.1 ps, inside the tiles
    * - flat hold at SS
      - +30.3 ps
      - +30.3 ps
    * - insertion at SS, flat
      - 393.4 to 465.5 ps
-     - 353.3 to 425.3 ps
+     - 352.4 to 422.5 ps
    * - skew at SS and FF with the port registers
      - 72.1 and 43.7 ps
-     - 72.0 and 41.1 ps
+     - 70.1 and 38.4 ps
    * - port registers from the group's mean at SS (flat timing's count)
      - 33 ps ahead
-     - 30 to 34 ps ahead
+     - 30 to 33 ps ahead
    * - stations from their tiles' ingress registers, SS and FF
      - +39.5 to +53.4, +20.7 to +30.4 ps
-     - -15.0 to -0.9, -4.4 to +0.9 ps
+     - -14.8 to -1.0, -4.3 to +0.9 ps
 
-The same path after the change::
+The group's own sign-off timing (``signoff run --only
+slack,clocks,electrical,sdc``) passed on trial E with setup +58.0 ps at SS
+and hold +3.5 ps at FF, and port registers 29.0 ps from the group's mean at
+SS; trial F's figures come from the next clean run.
+
+The same path after the change, in trial E::
 
     238.3   reference: u_station0.xin_data[87]/CLK, early-derated
     238.8 v xin_data[382] (in)
@@ -183,7 +195,7 @@ SS is 1.55 times that at FF.
 Station to tile
 ---------------
 
-From flat timing of trial E, func mode. Tiles 0 to 3 stand in R0, 4 to 7 in
+From flat timing of trial F, func mode. Tiles 0 to 3 stand in R0, 4 to 7 in
 MX; each column's station drives its north and south tile.
 
 .. list-table::
@@ -196,58 +208,58 @@ MX; each column's station drives its north and south tile.
      - station, SS / FF (ps)
      - ingress registers, SS / FF (ps)
    * - 0, R0
-     - +514.6
-     - +169.5
-     - +74.1
-     - 384.8 / 254.5
-     - 399.8 / 258.9
+     - +515.0
+     - +167.1
+     - +73.1
+     - 384.6 / 254.5
+     - 399.5 / 258.7
    * - 1, R0
-     - +410.9
-     - +186.5
-     - +79.1
-     - 394.7 / 257.9
-     - 395.6 / 257.0
+     - +400.3
+     - +186.1
+     - +79.0
+     - 396.8 / 260.1
+     - 397.8 / 259.2
    * - 2, R0
-     - +532.2
-     - +185.2
-     - +79.2
-     - 400.3 / 263.2
-     - 402.2 / 262.3
+     - +533.5
+     - +185.8
+     - +79.4
+     - 395.7 / 259.3
+     - 397.4 / 258.3
    * - 3, R0
-     - +443.4
-     - +179.4
-     - +75.4
-     - 394.0 / 256.9
-     - 397.9 / 258.4
+     - +449.7
+     - +180.7
+     - +75.9
+     - 392.6 / 255.6
+     - 395.7 / 256.7
    * - 4, MX
-     - +514.8
-     - +171.8
-     - +76.4
-     - 384.8 / 254.5
-     - 399.8 / 258.8
+     - +515.2
+     - +168.9
+     - +74.9
+     - 384.6 / 254.5
+     - 399.4 / 258.7
    * - 5, MX
-     - +410.9
+     - +400.3
      - +188.1
      - +81.4
-     - 394.7 / 257.9
-     - 395.7 / 257.1
+     - 396.8 / 260.1
+     - 397.9 / 259.2
    * - 6, MX
-     - +528.9
-     - +187.5
-     - +81.6
-     - 400.3 / 263.2
-     - 402.2 / 262.4
+     - +533.9
+     - +188.0
+     - +81.5
+     - 395.7 / 259.3
+     - 397.4 / 258.4
    * - 7, MX
-     - +442.7
-     - +181.6
-     - +77.7
-     - 394.0 / 256.9
-     - 398.0 / 258.4
+     - +449.9
+     - +182.9
+     - +78.1
+     - 392.6 / 255.6
+     - 395.7 / 256.7
 
-The mirrored tiles differ from their R0 twins by 2.5 ps of hold at most,
+The mirrored tiles differ from their R0 twins by 2.3 ps of hold at most,
 since the tile's clock pin and spine pins keep their places relative to the
 spine in both orientations. Trial C, with R12's station timing, had 96 to
-107 ps of hold at FF here, with the stations 21 to 30 ps later; the window that the plan now states comes
+107 ps of hold at FF here, with the stations 21 to 30 ps later. The window that the plan now states comes
 from these figures.
 
 Not covered: the group's whole sign-off on this layout, whose port-skew and

@@ -173,13 +173,13 @@ is in each record. Area is the standard-cell area without taps and fill.
    * - R15
      - group
      - e928275
-     - final database and flat timing, five trials on the hold buffers' causes: 2,336 hold buffers, 7.3% of the group's cells
-     - flat +39.6
+     - final database and flat timing, six trials on the hold buffers' causes: 2,385 hold buffers, 8.2% of the group's cells
+     - flat +35.5
      - 0
-     - flat +8.2
+     - flat +10.1
      - 0
      - 0
-     - 2,595
+     - 2,630
    * - CI trial
      - both
      - f864180

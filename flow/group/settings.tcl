@@ -106,7 +106,7 @@ set arrival_groups {
 
 # TIMING REPAIR
 set group_setup_margin 15.0             ;# ps, for the wires still to come
-set group_hold_margin 10.0              ;# ps, hold reads a few ps worse in flat timing
+set group_hold_margin 15.0              ;# ps, hold reads a few ps worse on extracted wires
 # On global routes a setup margin only grows cells of paths that meet, hold buffers
 # among them, and hold repair then adds some 2,000 buffers back.
 set group_route_setup_margin 0.0
