@@ -151,7 +151,22 @@ package agu_model_pkg;
     bit          staged;
     bit          sure;
     bit          dropped;
+    longint      walk;
   } step_t;
+
+  // A kept lane as the bank probes will see it. A must lane is written at the
+  // address stage, a may lane then or later, and a never lane is not written.
+  typedef enum int {LAND_MUST, LAND_MAY, LAND_NEVER} land_kind_t;
+
+  typedef struct {
+    int          id;          // window, 0 for a late beat
+    logic [7:0]  tag;
+    longint      walk;        // walk index, -1 for a late beat
+    bit          present;     // took a walk step of a bound context in this cycle
+    int          addr;
+    logic [63:0] data;
+    land_kind_t  kind;
+  } lane_landing_t;
 
   // ONE TILE
   //
@@ -213,6 +228,9 @@ package agu_model_pkg;
 
     longint      settle_at;
     longint      outputs_settle_at;   // after a flag or clear by an access, for stat_err alone
+
+    // lanes of each ingress() call, for a bench that drains them
+    lane_landing_t landings[$];
 
     // last expectation, for messages
     bit          exp_err;
@@ -651,6 +669,7 @@ package agu_model_pkg;
         if (lanes[i].id == -1) continue;
         if (lanes[i].late) begin
           flag_tag(LATE_BEAT, lanes[i].sure, lanes[i].tag, t, t + 2);
+          landings.push_back('{0, lanes[i].tag, -1, 0, 0, lanes[i].data, LAND_NEVER});
           continue;
         end
         w = all[lanes[i].id];
@@ -664,12 +683,14 @@ package agu_model_pkg;
           step.staged  = 0;
           step.sure    = 0;
           step.dropped = 1;
+          step.walk    = w.taken;
           w.taken++;
           steps.push_back(step);
           continue;
         end
         if (w.state == 2 || w.taken >= w.total) begin
           flag_tag(LATE_BEAT, 1, w.tag, t, t + 2);
+          landings.push_back('{w.id, w.tag, -1, 0, 0, lanes[i].data, LAND_NEVER});
           continue;
         end
         bound_sure  = w.state == 1 && t >= w.bind_at && rows_of(w) == 0;
@@ -716,6 +737,7 @@ package agu_model_pkg;
         step.staged  = !bound_sure;
         step.sure    = 1;
         step.dropped = 0;
+        step.walk    = w.taken;
         w.taken++;
         steps.push_back(step);
         if (w.taken == w.total) begin
@@ -758,6 +780,17 @@ package agu_model_pkg;
 
       // landing
       foreach (steps[j]) begin
+        lane_landing_t land;
+        land.id      = steps[j].id;
+        land.tag     = all[steps[j].id].tag;
+        land.walk    = steps[j].walk;
+        land.present = steps[j].present;
+        land.addr    = steps[j].addr;
+        land.data    = steps[j].data;
+        if (steps[j].present && steps[j].dropped) land.kind = LAND_NEVER;
+        else if (steps[j].present && steps[j].sure) land.kind = LAND_MUST;
+        else land.kind = LAND_MAY;
+        landings.push_back(land);
         if (steps[j].dropped) continue;
         write_word(steps[j].addr, steps[j].data, all[steps[j].id], steps[j].staged, steps[j].sure, t);
         if (steps[j].present) last_kept = t;
