@@ -223,6 +223,14 @@ module agu_group_tb;
   longint      landed_checked = 0;
   longint      words_checked = 0;
 
+  // INGRESS TO BANK
+  // The requirement allows nine edges from the xin pins to the bank write; the
+  // design takes eight. A must element not written within the limit fails at
+  // once, and one not written within 64 edges is reported as lost.
+  localparam int INGRESS_EDGES_LIMIT = 9;
+  localparam int INGRESS_EDGES_LOST = 64;
+  agu_bank_probe_pkg::bank_scoreboard banks = new();
+
   // SCHEDULE
   exchange_window plan[$];
   int          schedule_window[];
@@ -328,6 +336,18 @@ module agu_group_tb;
                                          model[k].unsure, model[k].unsure_why);
     end
     $display("FIGURE cycles %0d", cycle);
+    check_bank_writes();
+    foreach (banks.due[i]) begin
+      if (!banks.landed.exists(banks.due[i].serial)) fail($sformatf("%s never reached its bank", banks.due[i].what));
+    end
+    if (banks.checked != 0) begin
+      $display("ingress to bank: %0d elements written directly, at most %0d edges", banks.checked, banks.edges_max);
+      $display("FIGURE ingress_to_bank_edges %0d", banks.edges_max);
+    end else if (test_name == "workload") begin
+      fail("ingress to bank: no element of the workload was written directly");
+    end else begin
+      $display("ingress to bank: no element written directly in this run");
+    end
     if (errors == 0) begin
       $display("test %s: %0d words checked, no errors", test_name, words_checked);
       $display("BENCH PASS");
@@ -883,6 +903,7 @@ module agu_group_tb;
     cycle++;
     track_resets();
     feed_model();
+    check_bank_writes();
     track_axi();
 
     // A schedule that waits on a write response starts in the cycle after bvalid is first seen.
@@ -907,6 +928,7 @@ module agu_group_tb;
   // read port is ready again, which is the first cycle that tile is out of reset.
   task automatic track_resets();
     for (int k = 0; k < 8; k++) begin
+      if (!core_rst_n && !model_in_reset[k]) banks.excuse(k);
       if (!core_rst_n) model_in_reset[k] = 1;
       else if (model_in_reset[k] && (rd_req_ready[k] === 1'b1 || cycle > core_reset_rise + 12)) model_in_reset[k] = 0;
     end
@@ -932,6 +954,7 @@ module agu_group_tb;
       end else begin
         model[k].ingress(valid, tags, data);
       end
+      expect_landings(k);
     end
 
     // The scoreboard takes a beat in the cycle its tile's model does, so that both hold the same
@@ -944,6 +967,49 @@ module agu_group_tb;
       expect_known[beat.tile][beat.address] = 1;
       expect_exchange[beat.tile][beat.address] = beat.exchange;
     end
+  endtask
+
+  // The model takes a tile's ingress two edges after the xin pins sampled it.
+  task automatic expect_landings(int tile);
+    while (model[tile].landings.size() != 0) begin
+      agu_model_pkg::lane_landing_t land;
+      land = model[tile].landings.pop_front();
+      if (land.kind == agu_model_pkg::LAND_NEVER) continue;
+      banks.expect_element(tile, land.addr, land.data, land.kind == agu_model_pkg::LAND_MUST,
+                           $realtime - 2.0 * period_ns,
+                           $sformatf("tile %0d tag %02h beat %0d", tile, land.tag, land.walk));
+    end
+  endtask
+
+  // BANK WRITES
+  // Writes of a tile in reset, or before its first reset, are not judged.
+  task automatic check_bank_writes();
+    agu_bank_probe_pkg::element_t lost;
+    while (agu_bank_probe_pkg::writes.size() != 0) begin
+      agu_bank_probe_pkg::bank_write_t w;
+      agu_bank_probe_pkg::element_t e;
+      bit found;
+      int edges;
+      w = agu_bank_probe_pkg::writes.pop_front();
+      if (w.tile < 0 || w.tile > 7 || w.bank < 0) begin
+        fail($sformatf("bank probe at %s names no tile and bank", w.path));
+        continue;
+      end
+      if (model_in_reset[w.tile] || !powered) continue;
+      if (!w.known) begin
+        fail($sformatf("tile %0d bank %0d write with unknown pins", w.tile, w.bank));
+        continue;
+      end
+      if (banks.take(w, e, found, edges)) begin
+        if (edges > INGRESS_EDGES_LIMIT)
+          fail($sformatf("ingress to bank took %0d edges, limit %0d: %s", edges, INGRESS_EDGES_LIMIT, e.what));
+      end else if (found) begin
+        fail($sformatf("%s written at word %0d, expected word %0d", e.what, w.row * 8 + w.bank, e.address));
+      end else begin
+        fail($sformatf("tile %0d bank %0d row %0d write of %016h matches no element", w.tile, w.bank, w.row, w.data));
+      end
+    end
+    while (banks.overdue($realtime, INGRESS_EDGES_LOST, lost)) fail($sformatf("%s never reached its bank", lost.what));
   endtask
 
   // AXI transfers seen at cfg_clk rising edges; a response goes to the model when it is first seen.
@@ -2728,6 +2794,7 @@ module agu_group_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    banks.period_ns = period_ns;
     debug = $test$plusargs("debug");
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0) random_state = 1;
