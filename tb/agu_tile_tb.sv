@@ -101,14 +101,24 @@ module agu_tile_tb;
 
   // RESULTS
   agu_tile_model model = new(CONTEXTS);
+  agu_bank_probe_pkg::bank_scoreboard banks = new();
+  bit            reset_seen = 0;
   int            errors = 0;
   int            max_errors = 20;
   string         test_name = "basic";
   bit            finished = 0;
+  bit            finishing = 0;
 
   // Later messages of the same time step are dropped, so the verdict stays last.
   function automatic void finish_bench();
-    if (finished) return;
+    if (finished || finishing) return;
+    finishing = 1;
+    check_bank_writes();
+    foreach (banks.due[i]) begin
+      if (!banks.landed.exists(banks.due[i].serial) && banks.edges_of(banks.due[i], $realtime) > 6)
+        fail($sformatf("%s never reached its bank", banks.due[i].what));
+    end
+    $display("bank writes: %0d lanes written at the address stage", banks.checked);
     if (model.unsure != 0) begin
       $display("ERROR the model lost track %0d times, first at %s", model.unsure, model.unsure_why);
       errors++;
@@ -129,6 +139,137 @@ module agu_tile_tb;
 
   function automatic void expect_that(bit ok, string msg);
     if (!ok) fail(msg);
+  endfunction
+
+  // BANK WRITES
+  // Every kept lane is matched to its bank write by data, at the word address
+  // that the model walked to. Writes before the first reset and during a reset
+  // are not judged.
+  localparam int LANE_LOST_EDGES = 64;
+
+  // ONE-CYCLE WALK
+  // A context that takes beats in two consecutive cycles walks the second
+  // cycle's beats from the state that the first left. Pairs are counted by
+  // beats in each cycle and by the dimensions that wrap in the first, the
+  // second or both. Dimension 2 wraps only at a window's last beat, after which
+  // the context takes no step, so its pair is a late beat in the next cycle
+  // and it cannot wrap in both.
+  typedef struct {
+    logic [7:0] tag;
+    longint     start;             // walk index of the cycle's first beat
+    int         beats;
+    bit         direct;            // every beat bound at context match
+  } walk_cycle_t;
+
+  walk_cycle_t   walk_last[int];   // by window, the previous cycle's
+  int            walk_pairs[4][4];
+  int            walk_wraps[3][3]; // dimension; first, second, both
+  int            walk_late_pairs = 0;
+
+  function automatic bit walk_wraps_dimension(int id, int dimension, longint start, int beats);
+    desc_t  d;
+    longint span;
+    int     k;
+    d = model.all[id].desc;
+    k = d.code - 3;
+    span = 1;
+    for (int i = 0; i <= dimension; i++) span *= d.count[i];
+    return ((start + beats) >> k) / span > (start >> k) / span;
+  endfunction
+
+  function automatic void walk_pair(int id, walk_cycle_t first, walk_cycle_t second);
+    walk_pairs[first.beats - 1][second.beats - 1]++;
+    for (int dimension = 0; dimension < 3; dimension++) begin
+      bit wrap_first;
+      bit wrap_second;
+      wrap_first = walk_wraps_dimension(id, dimension, first.start, first.beats);
+      wrap_second = walk_wraps_dimension(id, dimension, second.start, second.beats);
+      if (wrap_first && wrap_second) walk_wraps[dimension][2]++;
+      else if (wrap_first) walk_wraps[dimension][0]++;
+      else if (wrap_second) walk_wraps[dimension][1]++;
+    end
+  endfunction
+
+  // The model's lanes of this cycle: expected bank writes and walk pairs.
+  function automatic void track_lanes();
+    walk_cycle_t now[int];
+    logic [7:0]  late_tags[$];
+    while (model.landings.size() != 0) begin
+      lane_landing_t land;
+      bit            second;
+      string         what;
+      land = model.landings.pop_front();
+      if (land.walk < 0) begin
+        late_tags.push_back(land.tag);
+        continue;
+      end
+      if (!now.exists(land.id)) now[land.id] = '{land.tag, land.walk, 0, 1};
+      now[land.id].beats++;
+      if (!land.present) now[land.id].direct = 0;
+      second = land.present && walk_last.exists(land.id) && walk_last[land.id].direct;
+      what = $sformatf("tag %02h beat %0d%s", land.tag, land.walk,
+                       second ? ", second of two consecutive cycles of its context," : "");
+      if (land.kind != LAND_NEVER) banks.expect_element(-1, land.addr, land.data, land.kind == LAND_MUST, $realtime, what);
+    end
+    foreach (now[id]) begin
+      if (now[id].direct && walk_last.exists(id) && walk_last[id].direct) walk_pair(id, walk_last[id], now[id]);
+    end
+    foreach (walk_last[id]) begin
+      bit late;
+      late = 0;
+      foreach (late_tags[i]) if (late_tags[i] == walk_last[id].tag) late = 1;
+      if (!late || !walk_last[id].direct) continue;
+      if (walk_last[id].start + walk_last[id].beats != model.all[id].total) continue;
+      walk_wraps[2][0]++;
+      walk_late_pairs++;
+    end
+    walk_last = now;
+  endfunction
+
+  function automatic void check_bank_writes();
+    agu_bank_probe_pkg::element_t lost;
+    while (agu_bank_probe_pkg::writes.size() != 0) begin
+      agu_bank_probe_pkg::bank_write_t w;
+      agu_bank_probe_pkg::element_t e;
+      bit found;
+      int edges;
+      w = agu_bank_probe_pkg::writes.pop_front();
+      if (w.bank < 0) begin
+        fail($sformatf("bank probe at %s names no bank", w.path));
+        continue;
+      end
+      if (!reset_seen || core_rst_n !== 1'b1) continue;
+      if (!w.known) begin
+        fail($sformatf("bank %0d write with unknown pins", w.bank));
+        continue;
+      end
+      if (banks.take(w, e, found, edges)) continue;
+      if (found) fail($sformatf("%s written at word %0d, expected word %0d", e.what, w.row * 8 + w.bank, e.address));
+      else fail($sformatf("bank %0d row %0d write of %016h matches no lane", w.bank, w.row, w.data));
+    end
+    while (banks.overdue($realtime, LANE_LOST_EDGES, lost)) fail($sformatf("%s never reached its bank", lost.what));
+  endfunction
+
+  // Fails unless every case of the one-cycle walk occurred in this run.
+  function automatic void check_walk_cases();
+    string missing;
+    int    pairs;
+    missing = "";
+    pairs = 0;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        pairs += walk_pairs[first][second];
+        if (walk_pairs[first][second] == 0) missing = {missing, $sformatf(" %0d then %0d beats", first + 1, second + 1)};
+      end
+    end
+    for (int dimension = 0; dimension < 3; dimension++) begin
+      if (walk_wraps[dimension][0] == 0) missing = {missing, $sformatf(" dimension %0d wraps first", dimension)};
+      if (walk_wraps[dimension][1] == 0) missing = {missing, $sformatf(" dimension %0d wraps second", dimension)};
+      if (dimension < 2 && walk_wraps[dimension][2] == 0)
+        missing = {missing, $sformatf(" dimension %0d wraps in both", dimension)};
+    end
+    $display("walk: %0d consecutive-cycle pairs, %0d with a late beat after the last", pairs, walk_late_pairs);
+    if (missing != "") fail($sformatf("walk cases not exercised:%s", missing));
   endfunction
 
   // MONITOR
@@ -175,13 +316,19 @@ module agu_tile_tb;
       finish_bench();
     end
     if (core_rst_n !== 1'b1) begin
+      banks.excuse(-1);
+      reset_seen = 1;
       model.reset();
       model.ingress('0, xin_tag, xin_data);
+      track_lanes();
+      check_bank_writes();
       rd_pending.delete();
       arm_checks.delete();
       rsp_stalled = 0;
     end else begin
       model.ingress(xin_valid, xin_tag, xin_data);
+      track_lanes();
+      check_bank_writes();
       if (verbose && xin_valid != 0) begin
         for (int s = 0; s < 8; s++)
           if (xin_valid[s]) $display("%0d beat stream %0d tag %02h data %016h", cycle, s, xin_tag[8*s +: 8], xin_data[64*s +: 64]);
@@ -1001,6 +1148,32 @@ module agu_tile_tb;
         check_memory();
       end
       reuse_gap = REUSE_GAP;
+
+      walk_directed();
+      check_walk_cases();
+    endtask
+
+    // Beats per cycle in a sequence that holds every ordered pair of 1 to 4, over
+    // a linear window of 3 by 2 by 7 words, then a late beat after the last.
+    task automatic walk_directed();
+      int  counts[$] = '{1, 1, 2, 1, 3, 1, 4, 2, 2, 3, 2, 4, 3, 3, 4, 4, 1, 1};
+      plan p;
+      plan row[8];
+      p = mkplan(8'h3c, 64, 3, 3, 1, 2, 3, 7, 6);
+      setup(p);
+      start_after(p);
+      foreach (counts[i]) begin
+        no_streams(row);
+        for (int s = 0; s < counts[i]; s++) row[s] = p;
+        send_streams(row);
+      end
+      no_streams(row);
+      row[0] = p;
+      send_streams(row);
+      pool.delete();
+      expect_error(8'h40, p.tag, 1);
+      clear_errors();
+      check_plan(p);
     endtask
 
     task automatic test_staging();
@@ -2133,6 +2306,7 @@ module agu_tile_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("period_ns=%f", banks.period_ns));
     bench.rng ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
     repeat (4) void'(bench.rnd64());
     $display("test %s seed %0d", test_name, seed);
