@@ -54,3 +54,7 @@ SIM := poppy
 # $(call simulate_netlist,top,cell libraries,files,plusargs): four-state, every
 # register starting unknown, with the cells' timing off.
 simulate_netlist = $(SIM) sim --top $(1) -nospecify --timescale 1ns/1ps $(foreach lib,$(2),-v $(lib)) $(3) $(4)
+
+# $(call simulate_bench,top,files,plusargs): a testbench on RTL, four-state, on two
+# threads.
+simulate_bench = $(SIM) sim --top $(1) --timescale 1ns/1ps --threads 2 --build-threads 2 $(2) $(3)
