@@ -45,7 +45,7 @@
     "top": "agu_group_tb",
     "files": [
       "model/agu_model_pkg.sv",
-      "tb/agu_bank_probe.sv",
+      "tb/agu_bank_scoreboard.sv",
       "tb/agu_axi_master.sv",
       "tb/agu_group_tb.sv"
     ],

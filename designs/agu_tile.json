@@ -36,7 +36,7 @@
     "top": "agu_tile_tb",
     "files": [
       "model/agu_model_pkg.sv",
-      "tb/agu_bank_probe.sv",
+      "tb/agu_bank_scoreboard.sv",
       "tb/agu_tile_tb.sv"
     ],
     "inc": [],

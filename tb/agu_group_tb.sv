@@ -229,7 +229,7 @@ module agu_group_tb;
   // once, and one not written within 64 edges is reported as lost.
   localparam int INGRESS_EDGES_LIMIT = 9;
   localparam int INGRESS_EDGES_LOST = 64;
-  agu_bank_probe_pkg::bank_scoreboard banks = new();
+  agu_bank_scoreboard_pkg::bank_scoreboard banks = new();
 
   // SCHEDULE
   exchange_window plan[$];
@@ -984,13 +984,13 @@ module agu_group_tb;
   // BANK WRITES
   // Writes of a tile in reset, or before its first reset, are not judged.
   task automatic check_bank_writes();
-    agu_bank_probe_pkg::element_t lost;
-    while (agu_bank_probe_pkg::writes.size() != 0) begin
-      agu_bank_probe_pkg::bank_write_t w;
-      agu_bank_probe_pkg::element_t e;
+    agu_bank_scoreboard_pkg::element_t lost;
+    while (agu_bank_write_pkg::writes.size() != 0) begin
+      agu_bank_write_pkg::bank_write_t w;
+      agu_bank_scoreboard_pkg::element_t e;
       bit found;
       int edges;
-      w = agu_bank_probe_pkg::writes.pop_front();
+      w = agu_bank_write_pkg::writes.pop_front();
       if (w.tile < 0 || w.tile > 7 || w.bank < 0) begin
         fail($sformatf("bank probe at %s names no tile and bank", w.path));
         continue;
@@ -2795,6 +2795,7 @@ module agu_group_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     banks.period_ns = period_ns;
+    agu_bank_write_pkg::enabled = 1;
     debug = $test$plusargs("debug");
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0) random_state = 1;

@@ -101,7 +101,7 @@ module agu_tile_tb;
 
   // RESULTS
   agu_tile_model model = new(CONTEXTS);
-  agu_bank_probe_pkg::bank_scoreboard banks = new();
+  agu_bank_scoreboard_pkg::bank_scoreboard banks = new();
   bit            reset_seen = 0;
   int            errors = 0;
   int            max_errors = 20;
@@ -227,13 +227,13 @@ module agu_tile_tb;
   endfunction
 
   function automatic void check_bank_writes();
-    agu_bank_probe_pkg::element_t lost;
-    while (agu_bank_probe_pkg::writes.size() != 0) begin
-      agu_bank_probe_pkg::bank_write_t w;
-      agu_bank_probe_pkg::element_t e;
+    agu_bank_scoreboard_pkg::element_t lost;
+    while (agu_bank_write_pkg::writes.size() != 0) begin
+      agu_bank_write_pkg::bank_write_t w;
+      agu_bank_scoreboard_pkg::element_t e;
       bit found;
       int edges;
-      w = agu_bank_probe_pkg::writes.pop_front();
+      w = agu_bank_write_pkg::writes.pop_front();
       if (w.bank < 0) begin
         fail($sformatf("bank probe at %s names no bank", w.path));
         continue;
@@ -2307,6 +2307,7 @@ module agu_tile_tb;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("period_ns=%f", banks.period_ns));
+    agu_bank_write_pkg::enabled = 1;
     bench.rng ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
     repeat (4) void'(bench.rnd64());
     $display("test %s seed %0d", test_name, seed);

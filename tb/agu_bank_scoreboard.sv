@@ -1,17 +1,5 @@
-// Landing bank write probe and the scoreboard that matches its writes to the model's lanes.
-package agu_bank_probe_pkg;
-
-  typedef struct {
-    realtime     at;
-    int          tile;             // -1 in a tile's own bench
-    int          bank;
-    logic [7:0]  row;
-    logic [63:0] data;
-    bit          known;            // enables and pins free of x and z
-    string       path;
-  } bank_write_t;
-
-  bank_write_t writes[$];
+// Scoreboard that matches landing bank writes to the elements that the model kept.
+package agu_bank_scoreboard_pkg;
 
   // ELEMENT SCOREBOARD
   // An element is keyed by its data. A must element is surely at the address
@@ -65,7 +53,7 @@ package agu_bank_probe_pkg;
     // Returns 1 when the write matches an element at its address. A write whose
     // data belongs to an element of the same tile at another address takes that
     // element and returns 0 with found set; otherwise found is clear.
-    function bit take(bank_write_t w, output element_t e, output bit found, output int edges);
+    function bit take(agu_bank_write_pkg::bank_write_t w, output element_t e, output bit found, output int edges);
       element_t list[$];
       int       address;
       int       pick;
@@ -122,50 +110,3 @@ package agu_bank_probe_pkg;
   endclass
 
 endpackage
-
-module agu_bank_probe (
-  input logic        clk,
-  input logic        ce_in,
-  input logic        we_in,
-  input logic [7:0]  addr_in,
-  input logic [63:0] wd_in
-);
-
-  int    tile = -1;
-  int    bank = -1;
-  string path;
-
-  // Tile and bank come from the instance path (u_tileK and u_bankB), which
-  // the netlists keep inside their escaped names.
-  function automatic int digit_after(string text, string name);
-    int found;
-    found = -1;
-    for (int i = 0; i + name.len() < text.len(); i++) begin
-      if (text.substr(i, i + name.len() - 1) == name && text[i + name.len()] inside {["0":"9"]})
-        found = text[i + name.len()] - "0";
-    end
-    return found;
-  endfunction
-
-  initial begin
-    path = $sformatf("%m");
-    tile = digit_after(path, "u_tile");
-    bank = digit_after(path, "u_bank");
-  end
-
-  always @(posedge clk) begin
-    if (ce_in !== 1'b0 && we_in !== 1'b0) begin
-      agu_bank_probe_pkg::writes.push_back('{$realtime, tile, bank, addr_in, wd_in,
-                                             !$isunknown({ce_in, we_in, addr_in, wd_in}), path});
-    end
-  end
-
-endmodule
-
-bind fakeram_256x64 agu_bank_probe u_bank_probe (
-  .clk     (clk),
-  .ce_in   (ce_in),
-  .we_in   (we_in),
-  .addr_in (addr_in),
-  .wd_in   (wd_in)
-);
