@@ -13,3 +13,4 @@ include mk/reset.mk
 include mk/scan.mk
 include mk/handoff.mk
 include mk/proof.mk
+include mk/bench.mk
