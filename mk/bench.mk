@@ -31,7 +31,7 @@ bench_run = timeout $(BENCH_TIMEOUT) $(call simulate_bench,$(3),$(BENCH_CELLS) $
 
 # INGRESS TO BANK
 # One register stage more in the column station gives nine edges, which the
-# requirement allows; one more in the tile ingress gives ten, which must fail.
+# requirement allows. One more in the tile ingress gives ten, which must fail.
 # The copies also shift the model's view of the tiles by a cycle, so other checks
 # of the one-stage run may fail; only its latency is judged.
 bench-latency-fails:

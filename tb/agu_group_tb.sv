@@ -224,9 +224,9 @@ module agu_group_tb;
   longint      words_checked = 0;
 
   // INGRESS TO BANK
-  // The requirement allows nine edges from the xin pins to the bank write; the
-  // design takes eight. A must element not written within the limit fails at
-  // once, and one not written within 64 edges is reported as lost.
+  // The requirement allows nine edges from the xin pins to the bank write, and
+  // the design takes eight. An element that surely reaches the address stage
+  // fails the run when its write comes later, or when none comes within 64 edges.
   localparam int INGRESS_EDGES_LIMIT = 9;
   localparam int INGRESS_EDGES_LOST = 64;
   agu_bank_scoreboard_pkg::bank_scoreboard banks = new();

@@ -163,7 +163,7 @@ module agu_tile_tb;
 
   walk_cycle_t   walk_last[int];   // by window, the previous cycle's
   int            walk_pairs[4][4];
-  int            walk_wraps[3][3]; // dimension; first, second, both
+  int            walk_wraps[3][3]; // by dimension, then first, second or both
   int            walk_late_pairs = 0;
 
   function automatic bit walk_wraps_dimension(int id, int dimension, longint start, int beats);
