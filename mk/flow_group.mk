@@ -142,7 +142,7 @@ $(GROUP_BUILD)/final.png: $(GROUP_BUILD)/final_png.sum
 $(GROUP_BUILD)/9_place.def: $(GROUP_BUILD)/9_place.odb
 
 group-early: $(GROUP_BUILD)/9_place.def
-	signoff run $(GROUP_SIGNOFF) --early $< --out build/signoff_early_group
+	signoff run $(GROUP_SIGNOFF) --early $< -j $(GROUP_THREADS) --out build/signoff_early_group
 
 # LAYOUT SIGN-OFF
 # Timing and layout checks of the final layout, without the decks.

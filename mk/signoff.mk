@@ -3,7 +3,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci bench-tile bench-group lock
+.PHONY: bench-tile bench-group lock
 
 lock:
 	signoff lock
@@ -11,21 +11,56 @@ lock:
 # Mutants run at both levels since the benches pass, and coverage from RTL freeze
 # on; a miss that stands in signoff/pending leaves the run open rather than failed.
 bench-tile:
-	signoff run signoff/agu_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_tile
+	signoff run signoff/agu_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_OUT)/ci_tile
 
 bench-group:
-	signoff run signoff/agu_group.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_group
+	signoff run signoff/agu_group.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_OUT)/ci_group
 
 # CI
 # The function checks of both levels, the tile through placement with its
 # floorplan check and equivalence, the early constraint checks, and the block
-# target script on its bad cases. Make
-# stops at the first step that fails, so the closing line counts steps that
-# all passed; the floorplan check's own summary of its deliberate bad case
-# comes earlier.
-ci: bench-tile bench-group tile-place tile-check tile-check-fails tile-equiv tile-equiv-place tile-early group-early \
-  targets-fails
-	@echo "ci: $(words $^) passed, 0 failed"
+# target script on its bad cases.
+CI_STEPS := bench-group group-early bench-tile tile-place tile-check tile-check-fails tile-equiv \
+  tile-equiv-place tile-early targets-fails
+CI_JOBS := 4
+CI_THREADS := 4
+CI_DONE := build/ci
+
+.PHONY: ci ci-fails
+
+# A step's mark is written only when the step has passed.
+$(CI_STEPS:%=$(CI_DONE)/%): $(CI_DONE)/%: %
+	@mkdir -p $(@D)
+	@touch $@
+
+# The steps run side by side, the longest first, each on its share of the cores.
+# A step that fails doesn't stop the others, and the closing line names it.
+ci:
+	@rm -rf $(CI_DONE)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target SYNTH_THREADS=$(CI_THREADS) \
+	  FLOW_THREADS=$(CI_THREADS) GROUP_THREADS=$(CI_THREADS) EQCHECK_THREADS=$(CI_THREADS) \
+	  SIGNOFF_THREADS=$(CI_THREADS) $(CI_STEPS:%=$(CI_DONE)/%); \
+	failed=""; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_DONE)/$$step ]; then \
+	    echo "$$step passed at $$(( $$(stat -c %Y $(CI_DONE)/$$step) - start )) s"; \
+	  else \
+	    failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "ci: $$(( $(words $(CI_STEPS)) - count )) passed, $$count failed$${failed:+ ($$failed )}"; \
+	[ $$count -eq 0 ]
+
+# The closing line must count a step that fails, and name it.
+ci-fails:
+	@mkdir -p build
+	! $(MAKE) --no-print-directory ci CI_STEPS="targets-fails no-such-step" CI_DONE=build/ci_fails \
+	  > build/ci_fails.log 2>&1
+	grep -x "ci: 1 passed, 1 failed ( no-such-step )" build/ci_fails.log
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the command's whole run at each level,
