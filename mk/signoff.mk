@@ -24,25 +24,34 @@ bench-group:
 # target script on its bad cases.
 CI_STEPS := bench-group group-early bench-tile tile-place tile-check tile-check-fails tile-equiv \
   tile-equiv-place tile-early targets-fails
-CI_JOBS := 4
-CI_THREADS := 4
 CI_DONE := build/ci
+
+# The group's bench takes longest by far. It runs alone at normal priority, and the
+# other steps run beside it at a lower one, so they take the cores it leaves idle.
+CI_LONGEST := bench-group
+CI_LONGEST_THREADS := 6
+CI_JOBS := 3
+CI_THREADS := 4
+CI_NICE := 10
+ci_marks = $(addprefix $(CI_DONE)/,$(1))
+ci_threads = SYNTH_THREADS=$(1) FLOW_THREADS=$(1) GROUP_THREADS=$(1) EQCHECK_THREADS=$(1) SIGNOFF_THREADS=$(1)
 
 .PHONY: ci ci-fails
 
 # A step's mark is written only when the step has passed.
-$(CI_STEPS:%=$(CI_DONE)/%): $(CI_DONE)/%: %
+$(call ci_marks,$(CI_STEPS)): $(CI_DONE)/%: %
 	@mkdir -p $(@D)
 	@touch $@
 
-# The steps run side by side, the longest first, each on its share of the cores.
 # A step that fails doesn't stop the others, and the closing line names it.
 ci:
 	@rm -rf $(CI_DONE)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target SYNTH_THREADS=$(CI_THREADS) \
-	  FLOW_THREADS=$(CI_THREADS) GROUP_THREADS=$(CI_THREADS) EQCHECK_THREADS=$(CI_THREADS) \
-	  SIGNOFF_THREADS=$(CI_THREADS) $(CI_STEPS:%=$(CI_DONE)/%); \
+	$(if $(filter $(CI_LONGEST),$(CI_STEPS)),$(MAKE) --no-print-directory $(call ci_threads,$(CI_LONGEST_THREADS)) \
+	  $(call ci_marks,$(filter $(CI_LONGEST),$(CI_STEPS))) &) \
+	nice -n $(CI_NICE) $(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target \
+	  $(call ci_threads,$(CI_THREADS)) $(call ci_marks,$(filter-out $(CI_LONGEST),$(CI_STEPS))); \
+	wait; \
 	failed=""; \
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_DONE)/$$step ]; then \
