@@ -29,10 +29,10 @@ CI_DONE := build/ci
 # The group's bench takes longest by far. It runs alone at normal priority, and the
 # other steps run beside it at a lower one, so they take the cores it leaves idle.
 CI_LONGEST := bench-group
-CI_LONGEST_THREADS := 6
+CI_LONGEST_THREADS := 8
 CI_JOBS := 3
 CI_THREADS := 4
-CI_NICE := 10
+CI_NICE := 19
 ci_marks = $(addprefix $(CI_DONE)/,$(1))
 ci_threads = SYNTH_THREADS=$(1) FLOW_THREADS=$(1) GROUP_THREADS=$(1) EQCHECK_THREADS=$(1) SIGNOFF_THREADS=$(1)
 
@@ -55,7 +55,7 @@ ci:
 	failed=""; \
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_DONE)/$$step ]; then \
-	    echo "$$step passed at $$(( $$(stat -c %Y $(CI_DONE)/$$step) - start )) s"; \
+	    echo "$$step passed by $$(( $$(stat -c %Y $(CI_DONE)/$$step) - start )) s"; \
 	  else \
 	    failed="$$failed $$step"; \
 	  fi; \

@@ -92,7 +92,7 @@ tile's flow through placement with its floorplan and scan check, equivalence
 of the tile's netlists with the RTL, the early constraint checks of both
 levels (the group's after its placement, which needs the routed tile's
 views), and the block target script on its bad cases. The group's bench
-checks take longest, so they run alone on six threads at normal priority,
+checks take longest, so they run alone on eight threads at normal priority,
 while the other steps run three at a time on four threads each at a lower
 priority. A step that fails doesn't stop the others. The last line counts
 the steps that passed and names those that failed, and `make ci-fails`
