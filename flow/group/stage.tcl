@@ -189,7 +189,8 @@ proc report_arrivals {} {
 # Each station is clocked at a set offset from the ingress registers of its two tiles.
 # The west bay comes earlier: its registers take the xin ports, whose hold counts from
 # the mean arrival early-derated against their own clock late-derated, so each
-# picosecond later costs hold buffers on 584 bits. cfg_clk aims at the stations' time.
+# picosecond later costs hold buffers on 584 bits. cfg_clk aims at the stations' time
+# where it can.
 # A tap that is early gets buffers ahead of it, one at a time, until it is within
 # half a buffer of its time; one that is late by as much loses one of them. A second
 # round mends what the changes on the shared nets moved in the first.
@@ -206,7 +207,10 @@ proc tap_targets {} {
   set stations [mean [dict values $targets]]
   dict set targets clkbay [expr {[mean $ingress] + $::bay_offset}]
   dict set targets clkcfg $stations
-  dict set targets clkcfgbay $stations
+  # The divider's delay keeps the main cfg_clk tap later than the stations, and the
+  # west bay's few cfg_clk registers follow it there.
+  set cfg_registers [mean [lmap pin [tap_sample clkcfg] { arrival $pin slow }]]
+  dict set targets clkcfgbay [expr {max($stations, $cfg_registers)}]
   return $targets
 }
 
