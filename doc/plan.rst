@@ -147,7 +147,7 @@ Station window. Each station is clocked at an offset from the ingress
 registers of its two tiles, measured midway between early and late. The
 offset is made by cells and wire in both trees, so it shrinks with the
 trees between SS and FF. The whole insertion at FF is 0.65 of that at SS
-(275.6 against 422.5 ps, R15), and we allow 5 ps on top for the two trees
+(280.0 against 427.1 ps, R15), and we allow 5 ps on top for the two trees
 scaling apart.
 
 - Latest, +8 ps at SS and +5 ps at FF. The stations hold three quarters of
@@ -163,15 +163,15 @@ scaling apart.
   station's clock-to-output, an inverter, the drop to the tile's spine pin
   and the tile's input path with its own hold buffers, which its budget
   counting from the tile's mean needs. It has 78 ps of hold slack at FF at
-  zero offset (R15, 73 to 82 ps over the eight tiles), and keeps the
+  zero offset (R15, 74 to 82 ps over the eight tiles), and keeps the
   flow's 10 ps hold margin down to -68 ps.
 - E2 to E3 setup at SS has over 400 ps to spare anywhere in the window.
 
 The flow aims the stations at their tiles' ingress registers and the west
 bay 27 ps ahead of them, timing the taps on global routes, which read the
 stations' branch some 15 ps later than the extracted layout. In R15 the
-stations came 14.8 to 1.0 ps before their tiles at SS and 4.3 ps before to
-0.9 ps after at FF, and the bay 30 to 33 ps ahead of the group's mean at SS,
+stations came 14.7 to 0.6 ps before their tiles at SS and 4.2 ps before to
+1.2 ps after at FF, and the bay 34 to 37 ps ahead of the group's mean at SS,
 inside the 50 ps that port registers may lie from it. The flat timing
 script lists the offset and the E2 to E3 slacks of every tile in both
 orientations.

@@ -4,8 +4,7 @@ R15: the group's hold buffers at their cause
 Trial builds of the group's layout in the main build folder, from the tile
 views of the frozen tile, each through the final database and flat timing
 in func mode at SS and FF. Trial E is commit e928275 (flat timing script
-of 5553d15), and trial F, the one kept, is E with the flow's hold margin at
-15 ps. R12's group had 6,143 hold buffers, 18.3% of its own
+of 5553d15), trial F is 99583a6 and trial G, the one kept, is efd7979. R12's group had 6,143 hold buffers, 18.3% of its own
 cell area, against the specification's 10%, which holds at each level.
 
 Where the buffers were
@@ -123,7 +122,15 @@ Trials
    * - F
      - E with the flow's hold margin at 15 ps instead of 10
      - 2,385 (8.2%)
-     - kept: no group end under 10 ps at FF on the extracted layout
+     - no group end under 10 ps at FF on the extracted layout; the group's
+       own sign-off timing read setup +51.6 ps and hold +12.2 ps. But
+       cfg_clk's registers spread over 63.5 ps at SS (37.0 in R12), since the
+       bay's cfg_clk tap followed the stations and the main one could not
+   * - G
+     - F with the bay's cfg_clk tap aimed at the main cfg_clk tap's registers
+     - 2,376 (8.1%)
+     - kept: cfg_clk skew 11.3 ps at SS; core_clk skew 77.4 ps, the bay 3 ps
+       further ahead in this layout
 
 The delay cells of R07 were not tried again. Trial B's bay could not be set
 between its position and C's, because the taps move in steps of a delay
@@ -137,20 +144,20 @@ Result
 
    * - figure
      - R12
-     - R15 (trial F)
+     - R15 (trial G)
    * - group's hold buffers
      - 6,143 cells, 521.9 um2, 18.3%
-     - 2,385 cells, 214.6 um2, 8.2%
+     - 2,376 cells, 214.1 um2, 8.1%
    * - group's cell area
      - 2,859.4 um2
-     - 2,630.0 um2
+     - 2,627.3 um2
    * - group setup, flow's own view at the final stage
      - +8.9 ps
-     - +42.3 ps
+     - +32.7 ps
    * - flat func setup at SS
      - +25.6 ps
-     - +35.5 ps
-   * - flat hold at FF (func)
+     - +30.8 ps
+   * - flat hold at FF (func and shift)
      - +6.2 ps
      - +10.1 ps, inside the tiles
    * - flat hold at SS
@@ -158,21 +165,27 @@ Result
      - +30.3 ps
    * - insertion at SS, flat
      - 393.4 to 465.5 ps
-     - 352.4 to 422.5 ps
-   * - skew at SS and FF with the port registers
+     - 349.8 to 427.1 ps
+   * - core_clk skew at SS and FF with the port registers
      - 72.1 and 43.7 ps
-     - 70.1 and 38.4 ps
+     - 77.4 and 44.9 ps
+   * - cfg_clk skew at SS and FF
+     - 37.0 and 20.8 ps
+     - 11.3 and 6.2 ps
    * - port registers from the group's mean at SS (flat timing's count)
      - 33 ps ahead
-     - 30 to 33 ps ahead
+     - 34 to 37 ps ahead
    * - stations from their tiles' ingress registers, SS and FF
      - +39.5 to +53.4, +20.7 to +30.4 ps
-     - -14.8 to -1.0, -4.3 to +0.9 ps
+     - -14.7 to -0.6, -4.2 to +1.2 ps
 
-The group's own sign-off timing (``signoff run --only
-slack,clocks,electrical,sdc``) passed on trial E with setup +58.0 ps at SS
-and hold +3.5 ps at FF, and port registers 29.0 ps from the group's mean at
-SS; trial F's figures come from the next clean run.
+The core_clk skew is the latest SRAM clock pin of tiles 2 and 6 against the
+earliest bay register. The bay leads the group's mean by 3 ps more than in
+R12 and the skew is 5 ps larger, inside the 100 ps limit. The group's own
+sign-off timing (``signoff run --only slack,clocks,electrical,sdc``) passed
+on trial E with setup +58.0 ps at SS and hold +3.5 ps at FF, and on trial
+F with +51.6 ps and +12.2 ps; trial G's figures come from the next clean
+run.
 
 The same path after the change, in trial E::
 
@@ -195,7 +208,7 @@ SS is 1.55 times that at FF.
 Station to tile
 ---------------
 
-From flat timing of trial F, func mode. Tiles 0 to 3 stand in R0, 4 to 7 in
+From flat timing of trial G, func mode. Tiles 0 to 3 stand in R0, 4 to 7 in
 MX; each column's station drives its north and south tile.
 
 .. list-table::
@@ -208,55 +221,55 @@ MX; each column's station drives its north and south tile.
      - station, SS / FF (ps)
      - ingress registers, SS / FF (ps)
    * - 0, R0
-     - +515.0
-     - +167.1
-     - +73.1
-     - 384.6 / 254.5
-     - 399.5 / 258.7
+     - +494.6
+     - +169.4
+     - +74.0
+     - 382.2 / 252.3
+     - 397.0 / 256.5
    * - 1, R0
-     - +400.3
-     - +186.1
-     - +79.0
-     - 396.8 / 260.1
-     - 397.8 / 259.2
+     - +413.1
+     - +186.3
+     - +79.2
+     - 394.9 / 258.2
+     - 395.5 / 257.0
    * - 2, R0
-     - +533.5
-     - +185.8
-     - +79.4
-     - 395.7 / 259.3
-     - 397.4 / 258.3
+     - +534.4
+     - +185.4
+     - +79.2
+     - 402.1 / 264.3
+     - 404.0 / 263.5
    * - 3, R0
-     - +449.7
-     - +180.7
+     - +461.2
+     - +179.8
      - +75.9
-     - 392.6 / 255.6
-     - 395.7 / 256.7
+     - 398.8 / 260.9
+     - 402.6 / 262.2
    * - 4, MX
-     - +515.2
-     - +168.9
-     - +74.9
-     - 384.6 / 254.5
-     - 399.4 / 258.7
+     - +494.8
+     - +171.6
+     - +76.3
+     - 382.2 / 252.3
+     - 396.9 / 256.5
    * - 5, MX
-     - +400.3
-     - +188.1
-     - +81.4
-     - 396.8 / 260.1
-     - 397.9 / 259.2
+     - +413.0
+     - +188.3
+     - +81.6
+     - 394.9 / 258.2
+     - 395.6 / 257.0
    * - 6, MX
-     - +533.9
-     - +188.0
-     - +81.5
-     - 395.7 / 259.3
-     - 397.4 / 258.4
+     - +534.4
+     - +187.6
+     - +81.6
+     - 402.1 / 264.3
+     - 404.1 / 263.6
    * - 7, MX
-     - +449.9
-     - +182.9
-     - +78.1
-     - 392.6 / 255.6
-     - 395.7 / 256.7
+     - +461.5
+     - +182.0
+     - +77.5
+     - 398.8 / 260.9
+     - 402.6 / 262.2
 
-The mirrored tiles differ from their R0 twins by 2.3 ps of hold at most,
+The mirrored tiles differ from their R0 twins by 2.4 ps of hold at most,
 since the tile's clock pin and spine pins keep their places relative to the
 spine in both orientations. Trial C, with R12's station timing, had 96 to
 107 ps of hold at FF here, with the stations 21 to 30 ps later. The window that the plan now states comes

@@ -172,14 +172,14 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 2,859
    * - R15
      - group
-     - e928275
-     - final database and flat timing, six trials on the hold buffers' causes: 2,385 hold buffers, 8.2% of the group's cells
-     - flat +35.5
+     - efd7979
+     - final database and flat timing, seven trials on the hold buffers' causes: 2,376 hold buffers, 8.1% of the group's cells
+     - flat +30.8
      - 0
      - flat +10.1
      - 0
      - 0
-     - 2,630
+     - 2,627
    * - CI trial
      - both
      - f864180
