@@ -4,8 +4,9 @@ R15: the group's hold buffers at their cause
 Trial builds of the group's layout in the main build folder, from the tile
 views of the frozen tile, each through the final database and flat timing
 in func mode at SS and FF. Trial E is commit e928275 (flat timing script
-of 5553d15), trial F is 99583a6 and trial G, the one kept, is efd7979. R12's group had 6,143 hold buffers, 18.3% of its own
-cell area, against the specification's 10%, which holds at each level.
+of 5553d15), trial F is 99583a6 and trial G, the one kept, is efd7979.
+R12's group had 6,143 hold buffers, 18.3% of its own cell area, against the
+specification's 10%, which holds at each level.
 
 Where the buffers were
 ----------------------
