@@ -9,10 +9,8 @@ This note gives what the chip needs to place, clock, time and supply it.
 The views themselves and how they are made are described in Hand-off views,
 and the ports' behaviour in Interface and behaviour.
 
-Every figure names the run that measured it. R12 and R14 are the two clean
-sign-off builds, and gave the same figures. The group's clock tree is to be
-rebuilt, so the clock arrivals below are kept in tables of their own, each
-row with its run, and will be replaced by the next run's.
+Every figure names the run that measured it. R16 is the clean sign-off
+build of the group's present clock tree (R15 gives its reasons).
 
 Outline and pins
 ----------------
@@ -110,36 +108,36 @@ exactly leaves the difference at the other as skew.
      - FF
      - run
    * - every register and SRAM, least to most
-     - 393.4 to 465.5
-     - 255.3 to 299.0
-     - R14
+     - 349.8 to 427.1
+     - 235.1 to 280.0
+     - R16
    * - the 88 SRAM clock pins, least to most
-     - 404.9 to 429.1
-     - 264.9 to 279.9
-     - R14
+     - 402.3 to 427.1
+     - 262.7 to 280.0
+     - R16
    * - the group's own 3,430 registers, mean
-     - 438.6
-     - 282.3
-     - R14
+     - 387.2
+     - 255.3
+     - R16
    * - the ingress bay's 594 registers (``xin``, ``sync_req``)
-     - 403.3 to 407.5
-     - 265.8 to 270.4
-     - R14
+     - 349.8 to 353.1
+     - 235.1 to 238.8
+     - R16
    * - the 150 ``cfg_clk`` registers, least to most
-     - 440.1 to 477.1
-     - 287.5 to 308.3
-     - R14
+     - 459.1 to 470.4
+     - 296.8 to 303.0
+     - R16
 
 These come from the flat timing of both levels, with every input driven as
 the constraints assume. Each tile's range and each SRAM's own arrival are
 in Clock insertion. The timing models are written without the
 clock pin's driver, and their sessions give the group's own mean as
-429.3 ps at SS, 332.4 ps at TT and 278.1 ps at FF (R14 layout).
+377.9 ps at SS, 296.2 ps at TT and 251.1 ps at FF (R16 layout).
 
 The AXI4-Lite budgets count from ``cfg_clk_out`` at its pin. The master's
 own clock tree behind the pin therefore counts into its budgets. The edge
-at the pin comes 439.8 to 528.8 ps after ``core_clk`` at its pin at SS and
-286.8 to 339.2 ps at FF, early to late (hand-off sessions on the R14
+at the pin comes 437.4 to 520.9 ps after ``core_clk`` at its pin at SS and
+282.7 to 334.5 ps at FF, early to late (hand-off sessions on the R16
 layout, without the clock pin's driver). ``cfg_clk_out`` runs at 500 MHz in
 the functional mode and follows ``core_clk`` at 100 MHz in shift. It stops
 low during a joint reset (see Resets below).
@@ -203,9 +201,9 @@ against the same clocks. ``scan_mode`` is static and has no budget. The
 resets are asynchronous and have no budget at the chip. Inside the group
 each reaches its first synchronizer stage within 800 ps of its pin, and
 neither has a hold check. Setup slack on
-these budgets was +14.7 ps at SS and hold slack +10.4 ps at FF with the
-tiles read through their models, and +25.6 ps and +6.2 ps in flat timing
-(R12, again in R14).
+these budgets was +42.4 ps at SS and hold slack +6.5 ps at FF with the
+tiles read through their models, and +30.8 ps and +10.1 ps in flat timing
+(R16).
 
 Resets
 ------
@@ -256,7 +254,7 @@ Test mode
 ``scan_mode`` is static: low in the functional mode and high in shift, where
 it makes ``cfg_clk`` follow ``core_clk``. ``scan_en`` is high while shifting
 and low for capture and in the functional mode. ``core_clk`` runs at
-100 MHz in shift. The group has 52 chains, of 40,780 flops in all (R14).
+100 MHz in shift. The group has 52 chains, of 40,780 flops in all (R16).
 No chain crosses a tile boundary or mixes clocks, and the divider and the
 reset synchronizers are on no chain.
 
@@ -281,7 +279,7 @@ reset synchronizers are on no chain.
      - 775 or 776 (4,652 a tile)
 
 Only shifting has been simulated on the routed netlists, through all 52
-chains (R12). Capture has not.
+chains (R16). Capture has not.
 
 Supply
 ------
@@ -308,9 +306,9 @@ y = 0.53 um to 309.70 um.
      - 10.8
      - 3.74
 
-At the sustained workload the group takes 533.8 mW (R12), of which each
+At the sustained workload the group takes 533.6 mW (R16), of which each
 tile 64.8 mW and the group's own cells about 15 mW. At the 0.70 V of the
-drop analysis that is 762.6 mA on each rail, or about 11 mA a strap if it
+drop analysis that is 762.2 mA on each rail, or about 11 mA a strap if it
 spreads evenly.
 
 The specification allows 3% of static drop on each rail, which we split
@@ -325,17 +323,18 @@ into 1.5% inside the tile and 1.5% in the group, because the two add.
      - sum
      - limit
    * - VDD
-     - 0.64% (4.47 mV)
+     - 0.70% (4.91 mV)
      - 0.45% (3.13 mV)
-     - 1.09%
+     - 1.15%
      - 3%
    * - VSS
-     - 0.59% (4.13 mV)
+     - 0.62% (4.31 mV)
      - 0.47% (3.26 mV)
-     - 1.06%
+     - 1.08%
      - 3%
 
-These are the R12 figures, which R14 gave again. The chip's own drop to the
+These are the R16 figures. The group's worst point on both rails lies at
+its west clock bay. The chip's own drop to the
 M9 straps comes on top, and has not been analysed.
 
 The tile's LEF gives each of its supply straps as segments one group M7
@@ -356,7 +355,7 @@ following rest on them and are estimates:
   for which the constraints carry twice the cells' derate;
 - the SRAM rows of Clock insertion and the SRAM clock pins in the table
   above, whose pin load comes from the same view;
-- the power, 533.8 mW, of which the SRAMs are the larger part, and with it
+- the power, 533.6 mW, of which the SRAMs are the larger part, and with it
   the currents and the drops above.
 
 The SRAMs have no layout in the kit, so their cells are empty in both GDS

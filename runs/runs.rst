@@ -180,6 +180,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,627
+   * - R16
+     - both
+     - 87fb513
+     - make signoff from a clean checkout, records renewed, SIGNOFF PASS at both levels
+     - +42.4 (tile +64.5, flat +30.8)
+     - 0
+     - +6.5 (tile +9.1, flat +10.1)
+     - 0
+     - 0
+     - 2,627
    * - CI trial
      - both
      - f864180
@@ -204,3 +214,9 @@ coverage at both levels and the target script's bad cases, and the group's
 early check waits for the routed tile's views. A trial at 1be6abe took
 28 min 12 s, one at 6655016 28 min 54 s and one at f01127f 27 min 48 s,
 each ending the same way.
+
+Two trials during R15 ran ``.ci/run`` the same way with the parallel CI
+set: at 6b1f735 in 26 min 48 s and at efd7979 in 25 min 21 s. A trial at
+87fb513, in the first 16 minutes of R16 on the machine that replaced the
+earlier one, took 15 min 47 s (R16's record). Each ended with ``ci: 10
+passed, 0 failed``.

@@ -9,70 +9,82 @@ window's three-dimensional descriptor and writes four 64-bit elements a cycle
 into eight landing banks, which the tile core reads through a 128-bit port.
 Configuration is an AXI4-Lite register block at 500 MHz.
 
-![agu_group, routed, with its eight tiles (run R12)](doc/agu_group_final.png)
+![agu_group, routed, with its eight tiles (run R16)](doc/agu_group_final.png)
 
 ## Status
 
-Both levels are signed off: `make signoff`, run as one command on a clean
-checkout of commit 1be6abe (run R12, 2 h 20 min on 8 threads), built the
-tile and the group from RTL to GDS and gave `SIGNOFF PASS agu_tile` (27
-checks) and `SIGNOFF PASS agu_group` (29 checks, DRC on 480 of the die's
-2,400 windows, as the command draws them). The same command's flat timing
-across both levels closes in both modes at SS and FF, and the project's own
-checks pass: the 25 block targets, scan shift through all 52 chains, and
-four-state reset at both levels. Both runs recorded their figures in
-`runs/signoff.csv`, and a second `make signoff` on a clean checkout of
-commit 6655016 (R14, 2 h 5 min), which compared each level's figures with
-that record, passed the same way (28 and 30 checks, record included). The
-RTL is frozen at commit 5c11ad3. Nothing stands in
-`signoff/pending`; the list below gives the weaknesses that are known.
-Later commits add a group bench case and two proofs for the mutant
-survivors (R13); the group's checks that read the bench passed again on
-them, but its whole run was not repeated.
+Both levels are signed off on the layout of this commit's flow: `make
+signoff SIGNOFF_RECORD=1`, run as one command on a clean checkout of commit
+87fb513 (run R16, 69 minutes on 8 threads), built the tile and the group from
+RTL to GDS and gave `SIGNOFF PASS agu_tile` (28 checks) and
+`SIGNOFF PASS agu_group` (29 checks, DRC on 480 of the die's
+2,400 windows, as the command draws them). Flat timing across both levels
+closes in both modes at SS and FF, and the project's own checks pass: the
+27 block targets, scan shift through all 52 chains, four-state reset at both
+levels and the hand-off views. R16 renewed `runs/signoff.csv`. A second
+`make signoff` without `SIGNOFF_RECORD`, whose record check would compare
+against these figures, has not been run yet. The RTL is frozen at commit
+5c11ad3. Nothing stands in `signoff/pending`; the list below gives the
+weaknesses that are known.
+
+The group's clock plan changed in R15: the column stations are now clocked
+at their tiles' ingress registers rather than 40 to 53 ps after them, the
+west bay about 35 ps ahead of the group's mean, and the divider's data
+loads take one shared delay line. The group's own hold buffers fell from
+18.3% of its cell area to 8.1%, under the 10% target that holds at each
+level (`runs/r15_group_hold_cause.rst`).
 
 Each figure names its run; `runs/runs.rst` gives the commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +14.7 ps and +10.4 ps | R12 |
-| flat timing, func | met at SS and FF | setup +25.6 ps at SS, hold +30.3 ps at SS and +6.2 ps at FF | R12 |
-| flat timing, shift | met at SS and FF | setup +735.0 ps at SS, hold +30.3 ps at SS and +6.2 ps at FF | R12 |
-| ingress pin to bank write | 9 edges or fewer | 8 edges by design; not measured at the pins | |
-| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R12 |
-| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R12 |
-| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R12 |
-| insertion, core_clk | 595 ps or less | 465.5 ps at SS, 299.0 ps at FF, flops and SRAM pins, flat | R12 |
-| insertion, cfg_clk | 714 ps or less | 478.2 ps at SS, 308.5 ps at FF, flat | R12 |
-| skew across the block | 100 ps or less | core_clk 72.1 ps at SS and 43.7 ps at FF with the port registers; cfg_clk 37.0 ps at SS and 20.8 ps at FF | R12 |
-| hold buffers | under 10% of cell area | 6.42% of the block (tile 5.48%, group's own cells 18.25%) | R12 |
-| SLVT share | 28% of cells or less | 3.84% of the block | R12 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.45% (VDD) and 0.47% (VSS); group 0.64% (VDD) and 0.59% (VSS) with the tiles at 64.8 mW each | R12 |
-| tile cells | about 24,000 as placed | 31,773 final with taps, 26,345 synthesized, 4 contexts | R12 |
-| group cells | about 13,000 | 19,392 own cells final, of them 6,143 hold buffers; 218,394 in all with the eight tiles | R12 |
-| coverage | 90% lines and branches | tile 100% and 99.5%; group 99.4% and 97.7% | R12 |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 20 of 20; group 30 of 30, 19 of 20; both survivors proven unobservable at the ports | R12, R13 |
+| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +42.4 ps setup at SS, +6.5 ps hold at FF | R16 |
+| flat timing, func | met at SS and FF | setup +30.8 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R16 |
+| flat timing, shift | met at SS and FF | setup +735.1 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R16 |
+| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run, on the RTL and on the routed netlist | R16 |
+| context update | one cycle | met: the tile bench checks every pair of consecutive cycles of a context, at every beat count and dimension wrap, against the model | R16 |
+| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R16 |
+| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R16 |
+| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R16 |
+| insertion, core_clk | 595 ps or less | 427.1 ps at SS, 280.0 ps at FF, flops and SRAM pins, flat | R16 |
+| insertion, cfg_clk | 714 ps or less | 470.4 ps at SS, 303.0 ps at FF, flat | R16 |
+| skew across the block | 100 ps or less | core_clk 77.4 ps at SS and 44.9 ps at FF with the port registers; cfg_clk 11.3 ps at SS and 6.2 ps at FF | R16 |
+| hold buffers | under 10% of cell area, at each level | tile 5.48%, group's own cells 8.15%, block 5.66% | R16 |
+| SLVT share | 28% of cells or less | 3.85% of the block | R16 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%, group 0.70% with each tile's current from its own run | R16 |
+| die area | tile 22,473 um2, group 230,481 um2 | 22,472.97 and 230,479.79 um2 | R16 |
+| tile cells | about 24,000 as placed | 31,773 final without the 2,696 taps, 26,345 synthesized, 4 contexts | R16 |
+| group cells | about 13,000 | 15,620 own cells final without taps, of them 2,376 hold buffers; 269,804 in all with the eight tiles | R16 |
+| coverage | 90% lines and branches | tile 100% lines, 99.5% branches; group 99.4% lines, 97.7% branches | R16 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 20 of 20, group 30 of 30 and 19 of 20; both survivors proven unobservable at the ports | R16, R13 |
 
 Known weaknesses, found by the checks or by reading them:
 
+- The figures of R16 have not been compared by a second `make signoff`
+  (the record check of a run without `SIGNOFF_RECORD`).
 - Two mutants survive, above the bars: the tile's 25 and the group's 105.
   Each is proven unobservable at its level's ports (`make
   proof-staging-free`, `make proof-desc-read`, run R13), the first under
   the tile's order of `stage_valid` after `lane_valid`, which the proof
-  assumes for the staging block alone. The group's bench gained a case for
-  mutant 92 after R12, and its checks that read the bench passed again
-  (R13), but its whole run was not made again.
-- The stations are clocked 40 to 53 ps after their tiles' ingress registers
-  at SS, as planned, but only 21 to 30 ps after them at FF. The offset is
-  made by the tree's cells and wires, and the tree's whole insertion at FF
-  is 0.64 times that at SS (299.0 ps against 465.5, R09), so an offset that
-  scales like it and lies in the plan's 40 to 60 ps at SS gives at most
-  about 38 ps at FF: the plan's window does not hold at both corners. Flat
-  hold at FF still closes, with 6.2 ps to spare.
-- The group's own hold buffers are 18% of its cell area, most of them on
-  the 584 ingress bits, whose budget counts from the block's mean clock
-  arrival. The target counts the whole block, which meets it.
-- The hand-off timing model of the group is for the functional mode only;
-  shift mode is timed flat.
+  assumes for the staging block alone.
+- The 584 ingress bits still carry about 3.5 hold buffers each. Their
+  budget counts from the group's mean arrival with no reconvergence credit
+  between the reference register and the bay, so the derates of the whole
+  insertion count, and the bay may lead the mean by at most 50 ps at any
+  corner. The kit's delay cells, which give more delay per area, were tried
+  once (R07) and not again.
+- The core_clk skew rose from 72.1 ps (R12) to 77.4 ps at SS, since the bay
+  now leads the group's mean by 3 ps more. The clock taps move in steps of
+  one delay buffer, about 20 ps at SS, so the bay cannot be placed finer.
+- The shift-mode timing models differ from the functional ones only where
+  the mode changes the clock network, because the model writer keeps the
+  arcs that the case analysis turns off (`doc/handoff.rst`).
+- The ingress-to-bank count takes edges from simulation time at a constant
+  period, and leaves out staged beats and those of closing windows, which
+  land later by design. Its bad inputs (`make bench-latency-fails`, `make
+  bench-walk-fails`, `make bench-walk-cases-fails`) run in the simulator
+  and are not in CI. A write that matches no element and an element that
+  never lands have no bad input of their own.
 - The scan run checks shifting only, not capture; the four-state reset runs
   sample each output once a cycle.
 - The netlist runs use the simulator, because Verilator, with the kit's
@@ -81,8 +93,13 @@ Known weaknesses, found by the checks or by reading them:
   estimates.
 - The group's drop analysis puts a hardened block's current at the middle
   of each of its supply shapes, so the tile's LEF gives its supply straps as
-  10.8 um segments (R09). The drop inside the tile, 0.47%, comes on top of
-  the group's.
+  10.8 um segments (R09). The drop inside the tile comes on top of the
+  group's.
+- CI time depends on the machine: a trial of 87fb513 beside R16 took
+  15 min 47 s, within the aim of 20 minutes, where the same steps at
+  efd7979 took 25 min 21 s on the machine that this one replaced. The
+  group's bench checks take nearly all of it, and the other steps end by
+  the sixth minute.
 
 ## Building and testing
 
@@ -108,7 +125,9 @@ shows it naming one.
 | `make targets` | the block targets that the sign-off command leaves to the project |
 | `make scan-shift-tile`, `make scan-shift-group` | shift through every scan chain of the routed netlists |
 | `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`) |
+| `make handoff` | GDS, LEF, Liberty models by mode and corner, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`); `make handoff-check` loads them, `make handoff-check-fails` shows it fail |
+| `make handoff-insertion-doc RUN=R16` | writes `doc/insertion.rst` from the hand-off's insertion tables |
+| `make bench-latency-fails`, `make bench-walk-fails`, `make bench-walk-cases-fails` | the benches' latency and walk checks on copies of the RTL or bench with one stage more, a late walk update or no directed walk window, each of which must fail (simulator; not in CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command whole at each level, and the scripts above; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make proof-desc-read` | the proof that the group's surviving mutant 105 changes no output of the group, with two tasks that must fail (needs SymbiYosys and Yices; not in CI) |
 | `make proof-staging-free` | the proof that a staging slot is never freed while a write is pending, which makes the tile's surviving mutant 25 equivalent (needs SymbiYosys and Yices; not in CI); `make proof-staging-free-fails` shows it fail without the tile's lane order |
@@ -126,5 +145,8 @@ in `tools/README.rst`. `build/` is a scratch folder and is never committed.
   reference model and benches are written.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/model_check.rst`: the Murphi models and what they found.
-- `doc/handoff.rst`: the hand-off views and how they are made.
+- `doc/handoff.rst`: the hand-off views and how they are made, with the
+  tile's port budgets.
+- `doc/integration.rst`: the notes for chip integration.
+- `doc/insertion.rst`: clock insertion per tile and per SRAM, generated.
 - `runs/`: the run table and a record of each run that decided something.
