@@ -103,3 +103,26 @@ signoff:
 	count=$$(echo $$failed | wc -w); \
 	echo "make signoff: $$(( $(words $(SIGNOFF_STEPS)) - count )) passed, $$count failed$${failed:+ ($$failed )}"; \
 	[ $$count -eq 0 ]
+
+# RELEASE
+# The command's release bars at both levels, each in a folder of its own, and then
+# the whole sign-off, whose record check compares each level with runs/signoff.csv.
+# The release runs come first, since what they alone ask for shows soonest there.
+RELEASE_STEPS := release-tile release-group signoff
+
+.PHONY: release release-tile release-group
+
+release-tile: tile-final
+	signoff run signoff/agu_tile.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/release_agu_tile
+
+release-group: group-final
+	signoff run signoff/agu_group.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/release_agu_group
+
+release:
+	@failed=""; \
+	for step in $(RELEASE_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "make release: $$(( $(words $(RELEASE_STEPS)) - count )) passed, $$count failed$${failed:+ ($$failed )}"; \
+	[ $$count -eq 0 ]

@@ -129,6 +129,7 @@ shows it naming one.
 | `make handoff-insertion-doc RUN=R16` | writes `doc/insertion.rst` from the hand-off's insertion tables |
 | `make bench-latency-fails`, `make bench-walk-fails`, `make bench-walk-cases-fails` | the benches' latency and walk checks on copies of the RTL or bench with one stage more, a late walk update or no directed walk window, each of which must fail (simulator; not in CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command whole at each level, and the scripts above; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make release` | the sign-off command's release bars at both levels (`--release`, nothing may stand open), each in its own folder under `build/signoff`, and then `make signoff` without `SIGNOFF_RECORD` |
 | `make proof-desc-read` | the proof that the group's surviving mutant 105 changes no output of the group, with two tasks that must fail (needs SymbiYosys and Yices; not in CI) |
 | `make proof-staging-free` | the proof that a staging slot is never freed while a write is pending, which makes the tile's surviving mutant 25 equivalent (needs SymbiYosys and Yices; not in CI); `make proof-staging-free-fails` shows it fail without the tile's lane order |
 | `make model` | the Murphi models of the sequencer and its pipeline (needs Debian's `rumur`; not in CI) |
