@@ -185,8 +185,9 @@ earliest bay register. The bay leads the group's mean by 3 ps more than in
 R12 and the skew is 5 ps larger, inside the 100 ps limit. The group's own
 sign-off timing (``signoff run --only slack,clocks,electrical,sdc``) passed
 on trial E with setup +58.0 ps at SS and hold +3.5 ps at FF, and on trial
-F with +51.6 ps and +12.2 ps; trial G's figures come from the next clean
-run.
+F with +51.6 ps and +12.2 ps. Trial G's layout, rebuilt in the clean run
+R16, passed the group's whole run with +42.4 ps and +6.5 ps, its worst hold
+at the read-port input ``rd2_req_addr[0]`` into tile 2.
 
 The same path after the change, in trial E::
 

@@ -190,6 +190,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,627
+   * - R17
+     - both
+     - 53e2efe (v1.0)
+     - release 1.0: make release from a clean checkout, release bars and record compared, SIGNOFF PASS at both levels
+     - +42.4 (tile +64.5, flat +30.8)
+     - 0
+     - +6.5 (tile +9.1, flat +10.1)
+     - 0
+     - 0
+     - 2,627
    * - CI trial
      - both
      - f864180

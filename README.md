@@ -9,59 +9,71 @@ window's three-dimensional descriptor and writes four 64-bit elements a cycle
 into eight landing banks, which the tile core reads through a 128-bit port.
 Configuration is an AXI4-Lite register block at 500 MHz.
 
-![agu_group, routed, with its eight tiles (run R16)](doc/agu_group_final.png)
+![agu_group, routed, with its eight tiles (runs R16 and R17)](doc/agu_group_final.png)
 
-## Status
+## Release 1.0
 
-Both levels are signed off on the layout of this commit's flow: `make
-signoff SIGNOFF_RECORD=1`, run as one command on a clean checkout of commit
-87fb513 (run R16, 69 minutes on 8 threads), built the tile and the group from
-RTL to GDS and gave `SIGNOFF PASS agu_tile` (28 checks) and
-`SIGNOFF PASS agu_group` (29 checks, DRC on 480 of the die's
-2,400 windows, as the command draws them). Flat timing across both levels
-closes in both modes at SS and FF, and the project's own checks pass: the
-27 block targets, scan shift through all 52 chains, four-state reset at both
-levels and the hand-off views. R16 renewed `runs/signoff.csv`. A second
-`make signoff` without `SIGNOFF_RECORD`, whose record check would compare
-against these figures, has not been run yet. The RTL is frozen at commit
-5c11ad3. Nothing stands in `signoff/pending`; the list below gives the
-weaknesses that are known.
+Release 1.0 is commit 53e2efe, tagged `v1.0`. On a clean checkout of it,
+with an empty build folder and an empty home, `make release` (run R17,
+2 h 15 min on 8 threads) built both levels from RTL to GDS and gave:
+
+- `SIGNOFF PASS agu_tile` and `SIGNOFF PASS agu_group` under the sign-off
+  command's release bars (`signoff run --release`, with nothing standing
+  open);
+- `SIGNOFF PASS agu_tile` (29 checks) and `SIGNOFF PASS agu_group`
+  (30 checks) from `make signoff` without `SIGNOFF_RECORD`, whose record
+  check compared each recorded figure of both levels with `runs/signoff.csv`, which
+  R16 renewed;
+- every project script of `make signoff`: flat timing across both levels
+  in both modes at SS and FF, the 27 block targets, scan shift through all
+  52 chains, four-state reset at both levels and the hand-off views.
+
+The group's DRC ran on 480 of the die's 2,400 windows, as the command draws
+them. The RTL is frozen at commit 5c11ad3. Nothing stands in
+`signoff/pending`. R16 (87fb513, the same RTL, constraints and flow) gave
+the same figures; the table gives R17's.
 
 The group's clock plan changed in R15: the column stations are now clocked
 at their tiles' ingress registers rather than 40 to 53 ps after them, the
 west bay about 35 ps ahead of the group's mean, and the divider's data
 loads take one shared delay line. The group's own hold buffers fell from
-18.3% of its cell area to 8.1%, under the 10% target that holds at each
+18.3% of its cell area to 8.15%, under the 10% target that holds at each
 level (`runs/r15_group_hold_cause.rst`).
 
 Each figure names its run; `runs/runs.rst` gives the commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +42.4 ps setup at SS, +6.5 ps hold at FF | R16 |
-| flat timing, func | met at SS and FF | setup +30.8 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R16 |
-| flat timing, shift | met at SS and FF | setup +735.1 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R16 |
-| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run, on the RTL and on the routed netlist | R16 |
-| context update | one cycle | met: the tile bench checks every pair of consecutive cycles of a context, at every beat count and dimension wrap, against the model | R16 |
-| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R16 |
-| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R16 |
-| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R16 |
-| insertion, core_clk | 595 ps or less | 427.1 ps at SS, 280.0 ps at FF, flops and SRAM pins, flat | R16 |
-| insertion, cfg_clk | 714 ps or less | 470.4 ps at SS, 303.0 ps at FF, flat | R16 |
-| skew across the block | 100 ps or less | core_clk 77.4 ps at SS and 44.9 ps at FF with the port registers; cfg_clk 11.3 ps at SS and 6.2 ps at FF | R16 |
-| hold buffers | under 10% of cell area, at each level | tile 5.48%, group's own cells 8.15%, block 5.66% | R16 |
-| SLVT share | 28% of cells or less | 3.85% of the block | R16 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%, group 0.70% with each tile's current from its own run | R16 |
-| die area | tile 22,473 um2, group 230,481 um2 | 22,472.97 and 230,479.79 um2 | R16 |
-| tile cells | about 24,000 as placed | 31,773 final without the 2,696 taps, 26,345 synthesized, 4 contexts | R16 |
-| group cells | about 13,000 | 15,620 own cells final without taps, of them 2,376 hold buffers; 269,804 in all with the eight tiles | R16 |
-| coverage | 90% lines and branches | tile 100% lines, 99.5% branches; group 99.4% lines, 97.7% branches | R16 |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 20 of 20, group 30 of 30 and 19 of 20; both survivors proven unobservable at the ports | R16, R13 |
+| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +42.4 ps setup at SS, +6.5 ps hold at FF | R17 |
+| flat timing, func | met at SS and FF | setup +30.8 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R17 |
+| flat timing, shift | met at SS and FF | setup +735.1 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R17 |
+| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run, on the RTL and on the routed netlist | R17 |
+| context update | one cycle | met: the tile bench checks every pair of consecutive cycles of a context, at every beat count and dimension wrap, against the model | R17 |
+| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R17 |
+| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R17 |
+| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R17 |
+| insertion, core_clk | 595 ps or less | 427.1 ps at SS, 280.0 ps at FF, flops and SRAM pins, flat | R17 |
+| insertion, cfg_clk | 714 ps or less | 470.4 ps at SS, 303.0 ps at FF, flat | R17 |
+| skew across the block | 100 ps or less | core_clk 77.4 ps at SS and 44.9 ps at FF with the port registers; cfg_clk 11.3 ps at SS and 6.2 ps at FF | R17 |
+| hold buffers | under 10% of cell area, at each level | tile 5.48%, group's own cells 8.15%, block 5.66% | R17 |
+| SLVT share | 28% of cells or less | 3.85% of the block | R17 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%, group 0.70% with each tile's current from its own run | R17 |
+| die area | tile 22,473 um2, group 230,481 um2 | 22,472.97 and 230,479.79 um2 | R17 |
+| tile cells | about 24,000 as placed | 31,773 final without the 2,696 taps, 26,345 synthesized, 4 contexts | R17 |
+| group cells | about 13,000 | 15,620 own cells final without taps, of them 2,376 hold buffers; 269,804 in all with the eight tiles | R17 |
+| coverage | 90% lines and branches | tile 100% lines, 99.5% branches; group 99.4% lines, 97.7% branches | R17 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 20 of 20, group 30 of 30 and 19 of 20; both survivors proven unobservable at the ports | R17, R13 |
 
-Known weaknesses, found by the checks or by reading them:
+What stays open: the known weaknesses, each with its cause, found by the
+checks or by reading them.
 
-- The figures of R16 have not been compared by a second `make signoff`
-  (the record check of a run without `SIGNOFF_RECORD`).
+- The group's own run reads hold at FF as +6.5 ps (R12: +10.4 ps), at the
+  read-port input `rd2_req_addr[0]`, which runs through one input buffer
+  into tile 2 and is timed against the tile's model and the port's budget
+  (min 0, from the group's mean register arrival). The group flow's final
+  report, with both corners in one session, reads +10.0 ps; the 3.5 ps
+  between the two has not been traced. Flat timing has no hold under
+  +10.1 ps.
 - Two mutants survive, above the bars: the tile's 25 and the group's 105.
   Each is proven unobservable at its level's ports (`make
   proof-staging-free`, `make proof-desc-read`, run R13), the first under
