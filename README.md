@@ -103,6 +103,10 @@ checks or by reading them.
   flop tables, moved bits through several flops at one edge.
 - SRAM timing and power rest on the kit's typical-only views and are
   estimates.
+- The deck runs on the windows that the sign-off command draws: 480 of the
+  group's 2,400 and 47 of the tile's 234. The others have not been checked.
+- DRC, LVS and the drop analysis have not been run on a mirrored copy of
+  the group (`doc/integration.rst`).
 - The group's drop analysis puts a hardened block's current at the middle
   of each of its supply shapes, so the tile's LEF gives its supply straps as
   10.8 um segments (R09). The drop inside the tile comes on top of the
