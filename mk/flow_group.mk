@@ -172,3 +172,22 @@ group-flat-timing-fails: $(GROUP_BUILD)/final.v $(GROUP_BUILD)/final.spef $(TILE
 	! FLAT_EXTRA_SDC=tests/cases/flat_tight.sdc $(call place_and_route,scripts/flat_timing.tcl) \
 	  > $(GROUP_BUILD)/flat_tight.log 2>&1
 	grep "flat timing: func SS fails setup" $(GROUP_BUILD)/flat_tight.log
+
+# HOLD FROM THE INPUTS BY CORNER SET
+# The routed group's input hold at FF, read with the fast corner alone and with both
+# corners in one session (scripts/hold_corners.tcl).
+GROUP_HOLD_CORNER_SETS := fast slow_fast
+
+.PHONY: group-hold-corners
+
+group-hold-corners: $(GROUP_HOLD_CORNER_SETS:%=$(GROUP_BUILD)/hold_corners_%.log)
+	@grep -h "^rd2_req_addr" $^
+
+$(GROUP_BUILD)/hold_corners_%.log: $(GROUP_BUILD)/13_final.odb $(GROUP_BUILD)/final.spef scripts/hold_corners.tcl \
+  $(GROUP_COMMON) $(GROUP_SDC_ALL) $(TILE_LEF) $(TILE_LIB) $(TILE_TREE_VIEWS)
+	HOLD_CORNERS="$(subst _, ,$*)" HOLD_SPEF=$(GROUP_BUILD)/final.spef FLOW_THREADS=$(GROUP_THREADS) \
+	  FLOW_RESULTS=$(GROUP_BUILD)/hold_corners_$* FLOW_SDC=$(GROUP_SDC) FLOW_TILE_LEF=$(TILE_LEF) \
+	  FLOW_TILE_LIB=$(TILE_LIB) FLOW_TILE_VIEWS=$(TILE_ABSTRACT) FLOW_LAYER_HOOK=$(GROUP_LAYER_HOOK) \
+	  FLOW_OPTIONS_HOOK=$(GROUP_OPTIONS_HOOK) FLOW_INPUT=$(GROUP_BUILD)/13_final.odb \
+	  $(call place_and_route,scripts/hold_corners.tcl) > $@.new 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ]; then tail -5 $@.new; exit $$status; fi; mv $@.new $@

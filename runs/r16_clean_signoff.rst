@@ -51,8 +51,21 @@ The group's worst setup, at SS, is ``xin_tag[3]`` into
 runs straight into the tile, timed against the tile's model with the
 read port's input budget (min 0). Flat timing, which reads the tile's netlist and
 parasitics in place of its model, has no hold under +10.1 ps, so this
-input holds by at least that there. The worst drop on both rails is at the west clock
-bay. The group bench gave ``ingress_to_bank_edges`` 8 in every run.
+input holds by at least that there. The flow's final report, with both corners in one session, read the
+group's least hold as +10.0 ps at another end. ``make group-hold-corners``
+on this run's database reads the same input at FF in two sessions::
+
+   rd2_req_addr[0] into u_tile2: reference arrival 234.68 ps, hold slack 9.55 ps    (fast alone)
+   rd2_req_addr[0] into u_tile2: reference arrival 246.62 ps, hold slack 21.49 ps   (slow and fast)
+
+With both corners loaded, the reference register's clock pin, from which
+the read port's budget counts, arrives 11.9 ps later at FF, so the flow's
+hold repair saw +21.5 ps on this input and left it. The five least input
+holds are all read-port address bits into tiles 2 and 6, at +9.5 to +9.6 ps
+alone. The 3.1 ps between the fast-only reading and the sign-off's +6.5 ps
+have not been traced. The next try would repair input hold in a session
+with the fast corner alone. The worst drop on both rails is at the west
+clock bay. The group bench gave ``ingress_to_bank_edges`` 8 in every run.
 
 Flat timing, worst paths
 ------------------------

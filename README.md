@@ -70,10 +70,16 @@ checks or by reading them.
 - The group's own run reads hold at FF as +6.5 ps (R12: +10.4 ps), at the
   read-port input `rd2_req_addr[0]`, which runs through one input buffer
   into tile 2 and is timed against the tile's model and the port's budget
-  (min 0, from the group's mean register arrival). The group flow's final
-  report, with both corners in one session, reads +10.0 ps; the 3.5 ps
-  between the two has not been traced. Flat timing has no hold under
-  +10.1 ps.
+  (min 0, counted from a reference register's clock pin). The cause is the
+  group flow's two-corner sessions: with slow and fast loaded together, the
+  reference pin's arrival at FF reads 246.6 ps, against 234.7 ps with the
+  fast corner alone, so the flow read this input's hold as +21.5 ps and
+  repaired nothing there; alone at FF it reads +9.5 ps (`make
+  group-hold-corners`, on R16's database). The other 3.1 ps down to the
+  sign-off figure have not been traced. The same offset flatters the
+  flow's view of every input whose budget counts from a reference register.
+  Repairing input hold in a fast-only session would be tried next. Flat
+  timing has no hold under +10.1 ps.
 - Two mutants survive, above the bars: the tile's 25 and the group's 105.
   Each is proven unobservable at its level's ports (`make
   proof-staging-free`, `make proof-desc-read`, run R13), the first under
@@ -145,6 +151,7 @@ shows it naming one.
 | `make handoff-insertion-doc RUN=R16` | writes `doc/insertion.rst` from the hand-off's insertion tables |
 | `make bench-latency-fails`, `make bench-walk-fails`, `make bench-walk-cases-fails` | the benches' latency and walk checks on copies of the RTL or bench with one stage more, a late walk update or no directed walk window, each of which must fail (simulator; not in CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command whole at each level, and the scripts above; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make group-hold-corners` | hold from the routed group's input ports at FF, read with the fast corner alone and with both corners in one session |
 | `make release` | the sign-off command's release bars at both levels (`--release`, nothing may stand open), each in its own folder under `build/signoff`, and then `make signoff` without `SIGNOFF_RECORD` |
 | `make proof-desc-read` | the proof that the group's surviving mutant 105 changes no output of the group, with two tasks that must fail (needs SymbiYosys and Yices; not in CI) |
 | `make proof-staging-free` | the proof that a staging slot is never freed while a write is pending, which makes the tile's surviving mutant 25 equivalent (needs SymbiYosys and Yices; not in CI); `make proof-staging-free-fails` shows it fail without the tile's lane order |
