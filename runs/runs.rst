@@ -230,3 +230,6 @@ set: at 6b1f735 in 26 min 48 s and at efd7979 in 25 min 21 s. A trial at
 87fb513, in the first 16 minutes of R16 on the machine that replaced the
 earlier one, took 15 min 47 s (R16's record). Each ended with ``ci: 10
 passed, 0 failed``.
+Two more trials on this machine, each alone on it: at bf4dcae, the
+release record, in 16 min 25 s, and at b2c11ba in 16 min 5 s, each ending
+with ``ci: 10 passed, 0 failed``.

@@ -118,10 +118,10 @@ checks or by reading them.
   10.8 um segments (R09). The drop inside the tile comes on top of the
   group's.
 - CI time depends on the machine: a trial of 87fb513 beside R16 took
-  15 min 47 s, within the aim of 20 minutes, where the same steps at
-  efd7979 took 25 min 21 s on the machine that this one replaced. The
-  group's bench checks take nearly all of it, and the other steps end by
-  the sixth minute.
+  15 min 47 s, and one of b2c11ba alone 16 min 5 s, within the aim of 20
+  minutes, where the same steps at efd7979 took 25 min 21 s on the machine
+  that this one replaced. The group's bench checks take nearly all of it,
+  and the other steps end by the sixth minute.
 
 ## Building and testing
 
