@@ -8,10 +8,13 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # The layouts come from the flow's own targets, so a hand-off is never older than
-# the sources.
-HANDOFF_GROUP := $(GROUP_BUILD)
+# the sources. The group's views come from ECO 1's layout, which mk/eco.mk builds on
+# the release 1.0 database.
+HANDOFF_GROUP := build/agu_group_eco1
+HANDOFF_GROUP_DB := $(HANDOFF_GROUP)/4_final.odb
+HANDOFF_RELEASE_DB := $(GROUP_BUILD)/13_final.odb
 HANDOFF_TILE := $(TILE_BUILD)
-HANDOFF_TILE_VIEWS := $(HANDOFF_GROUP)/tile_views
+HANDOFF_TILE_VIEWS := $(GROUP_BUILD)/tile_views
 HANDOFF_FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF_GROUP)/flat_$(mode)_$(corner).log))
 
 # FILES BY TARGET
@@ -77,7 +80,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_shift_view,$(corner))))
 # GROUP VIEWS
 # A session a mode and corner, each reading the tile's model of the same mode and
 # corner. The functional session at SS writes the LEF too.
-HANDOFF_VIEW_INPUTS := $(HANDOFF_GROUP)/13_final.odb flow/group/abstract.tcl flow/group/settings.tcl \
+HANDOFF_VIEW_INPUTS := $(HANDOFF_GROUP_DB) flow/group/abstract.tcl flow/group/settings.tcl \
   flow/settings.tcl constraints/agu_group.sdc /opt/signoff/sdc.tcl
 handoff_tile_lib = $(if $(filter func,$(1)),$(HANDOFF_TILE_VIEWS)/agu_tile_$(2).lib,$(HANDOFF)/agu_tile_shift_$(2).lib)
 
@@ -86,7 +89,7 @@ $(HANDOFF)/agu_group_$(1)_$(2).lib $(if $(filter func-SS,$(1)-$(2)),$(HANDOFF)/a
   constraints/agu_group_$(1).sdc $(call handoff_tile_lib,$(1),$(2))
 	rm -rf $(HANDOFF_WORK)/group_$(1)_$(2)
 	$$(call handoff_timed,agu_group_$(1)_$(2),ABSTRACT_MODE=$(1) ABSTRACT_CORNER=$(2) \
-	  ABSTRACT_DB=$(HANDOFF_GROUP)/13_final.odb ABSTRACT_TILE_LIB=$(call handoff_tile_lib,$(1),$(2)) \
+	  ABSTRACT_DB=$(HANDOFF_GROUP_DB) ABSTRACT_TILE_LIB=$(call handoff_tile_lib,$(1),$(2)) \
 	  ABSTRACT_SDC=constraints/agu_group.sdc ABSTRACT_OUT=$(HANDOFF_WORK)/group_$(1)_$(2) \
 	  ABSTRACT_THREADS=$(HANDOFF_THREADS) $$(call place_and_route,flow/group/abstract.tcl))
 	mv $(HANDOFF_WORK)/group_$(1)_$(2)/agu_group_$(1)_$(2).lib$(if $(filter func-SS,$(1)-$(2)), \
@@ -133,8 +136,21 @@ handoff_check = HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEWS=$(1) HANDOFF_FILES="$(HANDO
   HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
   sta -no_init -no_splash -exit scripts/check_handoff.tcl
 
-handoff-check: $(HANDOFF)/MANIFEST
+# The ECO keeps the release's outline, pins and blockages, so its LEF must equal the
+# one written the same way from the release 1.0 database.
+$(HANDOFF_WORK)/release/agu_group.lef: $(HANDOFF_RELEASE_DB) flow/group/abstract.tcl flow/group/settings.tcl \
+  flow/settings.tcl constraints/agu_group.sdc constraints/agu_group_func.sdc /opt/signoff/sdc.tcl \
+  $(HANDOFF_TILE_VIEWS)/agu_tile_SS.lib
+	rm -rf $(HANDOFF_WORK)/release
+	$(call handoff_timed,release_lef,ABSTRACT_MODE=func ABSTRACT_CORNER=SS ABSTRACT_DB=$(HANDOFF_RELEASE_DB) \
+	  ABSTRACT_TILE_LIB=$(HANDOFF_TILE_VIEWS)/agu_tile_SS.lib ABSTRACT_SDC=constraints/agu_group.sdc \
+	  ABSTRACT_OUT=$(HANDOFF_WORK)/release ABSTRACT_THREADS=$(HANDOFF_THREADS) \
+	  $(call place_and_route,flow/group/abstract.tcl))
+
+handoff-check: $(HANDOFF)/MANIFEST $(HANDOFF_WORK)/release/agu_group.lef
 	$(call handoff_check,$(HANDOFF))
+	cmp $(HANDOFF)/agu_group.lef $(HANDOFF_WORK)/release/agu_group.lef
+	@echo "handoff-check: the group's LEF equals release 1.0's"
 
 # The check must refuse a model that has lost a port: copies of the views in which
 # each file of tests/cases/handoff_lost_ports.tsv names one port otherwise.
