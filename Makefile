@@ -15,3 +15,4 @@ include mk/handoff.mk
 include mk/proof.mk
 include mk/bench.mk
 include mk/eco.mk
+include mk/eco_bench.mk

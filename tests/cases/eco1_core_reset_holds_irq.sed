@@ -1,0 +1,1 @@
+s/^      status_end <= rst_q && sync_req;/      status_end <= sync_req || (status_end \&\& !rst_q);/

@@ -1,0 +1,1 @@
+s/^      irq <= |(irq_enable_q & {exch_end, stat_err});/      irq <= (|irq_enable_q[7:0]) ? |(irq_enable_q[7:0] \& stat_err) : (irq_enable_q[8] \& exch_end);/

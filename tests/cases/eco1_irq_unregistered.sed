@@ -1,0 +1,1 @@
+s/^    \.exch_end    (status_end),/    .exch_end    (sync_req),/
