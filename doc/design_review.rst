@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice by reading it against the requirements, with no
-part in writing it. Each finding below is a failing case that the reviewers
-worked through, with the fix that the plan and the interface note now carry
-and the test or run that covers it. A cell that names a run which has not
-been made yet says so.
+part in writing it, and the change plan of ECO 1 once. Each finding below is
+a failing case that the reviewers worked through, with the fix that the plan
+and the interface note now carry and the test or run that covers it. A cell
+that names a run which has not been made yet says so.
 
 First review
 ------------
@@ -158,3 +158,72 @@ Second review
        close.
      - tile bench ``rearm``; model runs ``pipeline_no_hold_off`` and
        ``sequencer_no_hold_off``
+
+ECO 1 review
+------------
+
+The change plan of ECO 1, the exchange-end interrupt, was reviewed in one
+pass against the requirements and the released design, for failures in
+ordinary operation, in resets and modes, and against the budgets. Findings
+E1 to E5 were fixed in the plan before work on the ECO started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A source of the exchange end that changes at a ``cfg_clk`` rising
+       edge (``sync_req`` itself, or the bridge's ``sync_q``, both loaded at
+       every core edge) is caught by ``irq`` one ``cfg_clk`` cycle earlier
+       in RTL simulation than in silicon. In silicon ``cfg_clk`` arrives
+       some 75 ps after the core registers and the cfg register takes the
+       old value. In RTL simulation ``cfg_clk`` rises a delta later and
+       takes the new one.
+     - high
+     - A new ``core_clk`` register, ``status_end`` in the bridge's core half
+       beside ``status_err``, loads only while ``cfg_phase`` is high and
+       feeds the cfg half. It joins the group's assertion that nothing
+       toward the cfg half changes at a ``cfg_clk`` rising edge.
+     - the ECO's group bench with that assertion in every run; the ECO
+       level's gate-level runs (sign-off gatesim on the ECO netlist) and
+       the timing of the new paths at SS and FF, R18
+   * - E2
+     - The rise of ``irq`` after ``sync_req`` differs by one cycle between
+       the two phases of ``cfg_clk``, so a single cycle count fails one
+       phase.
+     - high
+     - The interface note gives the rise by phase.
+     - group bench ``sync``, with the last beat moved by one cycle to check
+       both phases; ``make eco-bench-fails`` (a late and an unregistered
+       copy, each wrong at one phase)
+   * - E3
+     - The release database has no free site, because fillers close every
+       row. Placing a new flop removes start cells, and the placement keep
+       and ``cells_removed`` 0 fail.
+     - high
+     - The ECO removes fillers only where its cells go, refills the gaps and
+       lists each filler it removes. The frozen comparison leaves fillers
+       out, so the frozen table keeps placement with no exception, and the
+       cell targets count without fillers.
+     - the frozen check and the goals of the ECO configuration's sign-off
+       run, R18
+   * - E4
+     - The level term cannot be acknowledged. It holds ``irq`` until the
+       next arm, and bit 8 set again before that arm raises ``irq`` for an
+       exchange that was already handled.
+     - medium
+     - The interface note states the handler's rule and what setting bit 8
+       early does.
+     - group bench ``sync``, bit 8 set again before and after the next arm
+   * - E5
+     - A cfg reset in mid-exchange, while ``irq`` is low anyway, cannot show
+       ``irq`` falling, and the joint reset had no case.
+     - medium
+     - The cfg reset is applied while the exchange end holds ``irq`` high,
+       and a joint-reset case is added.
+     - group bench ``cfgreset`` and ``corereset``

@@ -205,6 +205,23 @@ these budgets was +42.4 ps at SS and hold slack +6.5 ps at FF with the
 tiles read through their models, and +30.8 ps and +10.1 ps in flat timing
 (R16).
 
+Interrupt
+---------
+
+``irq`` is a ``cfg_clk`` register at the east edge, timed against
+``cfg_clk_out`` at its pin with the AXI4-Lite budget. It is high while an
+enabled tile has its error flag set or, since ECO 1, while bit 8 of
+``IRQ_ENABLE`` is set and ``sync_req`` is high. The exchange end reaches it
+from ``status_end``, a ``core_clk`` register in the bridge that loads only
+at falling edges of ``cfg_clk``, so ``irq`` rises 2 or 3 cycles after
+``sync_req`` by the phase of ``cfg_clk_out`` (the interface note,
+Exchange-end interrupt). The term is a level: the handler clears bit 8 and
+sets it again only after the next arm's write response. The ECO left the
+register and its path to the pin as they were. At the pin ``irq`` changes
+400.8 ps after the ``cfg_clk_out`` edge at SS and 75.2 ps after it at FF,
+with +638.6 ps of setup slack against the 1,000 ps budget at SS and
++108.9 ps of hold at FF (R18, the group on the tile's views).
+
 Resets
 ------
 
@@ -254,7 +271,7 @@ Test mode
 ``scan_mode`` is static: low in the functional mode and high in shift, where
 it makes ``cfg_clk`` follow ``core_clk``. ``scan_en`` is high while shifting
 and low for capture and in the functional mode. ``core_clk`` runs at
-100 MHz in shift. The group has 52 chains, of 40,780 flops in all (R16).
+100 MHz in shift. The group has 52 chains, of 40,782 flops in all (R18).
 No chain crosses a tile boundary or mixes clocks, and the divider and the
 reset synchronizers are on no chain.
 
@@ -268,18 +285,19 @@ reset synchronizers are on no chain.
    * - 0, 1, 2
      - group
      - ``core_clk``
-     - 1,138, 1,139, 1,139
+     - 1,138, 1,140, 1,139
    * - 3
      - group
      - ``cfg_clk``
-     - 148
+     - 149
    * - 4 + 6K to 9 + 6K
      - tile K, K = 0 to 7
      - ``core_clk``
      - 775 or 776 (4,652 a tile)
 
-Only shifting has been simulated on the routed netlists, through all 52
-chains (R16). Capture has not.
+ECO 1 spliced its two flops into chains 1 and 3 without stitching them
+again, so no scan pin moved. Only shifting has been simulated on the routed
+netlists, through all 52 chains (R16, and R18 with ECO 1). Capture has not.
 
 Supply
 ------

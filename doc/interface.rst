@@ -4,8 +4,8 @@ Interface and behaviour
 The group receives the exchange on eight 64-bit streams and lands each
 element in the banks of the tiles that armed its window. This note gives
 everything that is seen at the ports and registers of ``agu_group`` and of
-the partition ``agu_tile``. The reference model and both testbenches are
-written from it.
+the partition ``agu_tile``, as of release 1.1. The reference model and both
+testbenches are written from it.
 
 Clocks are ``core_clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz, divided from
 ``core_clk`` inside the group and forwarded as ``cfg_clk_out``). A cycle
@@ -71,7 +71,8 @@ Ports of the group
      - out
      - 1
      - cfg_clk
-     - an enabled tile has an error flag set
+     - an enabled tile has an error flag set, or ``sync_req`` is high and
+       enabled
    * - ``rdK_req_valid``, ``rdK_req_ready``
      - in, out
      - 1, 1
@@ -412,7 +413,8 @@ is OKAY (``2'b00``) unless the tile refuses the access.
    * - 0x8008
      - ``IRQ_ENABLE``
      - read, write
-     - bit K enables tile K's ``stat_err`` onto ``irq``; bits 31:8 read 0
+     - bit K enables tile K's ``stat_err`` onto ``irq`` and bit 8 enables
+       ``sync_req``, bits 31:9 read 0
 
 Tile registers, by byte offset inside the tile's 4 KB:
 
@@ -476,6 +478,47 @@ also clear the closed bit. A tile's ``stat_done`` falls
 within two cycles of an accepted arm, so an exchange that is closed after its
 last arm response never reports early.
 
+Exchange-end interrupt
+----------------------
+
+With bit 8 of ``IRQ_ENABLE`` set, ``irq`` is high while ``sync_req`` is high.
+This exchange-end term is ORed with the tile error terms, and ``irq`` stays
+high while either holds. The term comes with ECO 1. In release 1.0
+``IRQ_ENABLE`` had bits 7:0 only.
+
+The exchange end reaches the cfg half through a ``core_clk`` register that
+loads only at ``core_clk`` edges that are falling edges of ``cfg_clk``. The
+delay from ``sync_req`` to ``irq`` therefore depends on the phase of
+``cfg_clk_out`` at the edge where ``sync_req`` changes. It is counted from the
+``core_clk`` edge at which ``sync_req`` rises or falls at its pin to the edge
+at which ``irq`` does the same at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sync_req`` changes at a ``core_clk`` edge that is
+     - ``irq`` follows after
+   * - a rising edge of ``cfg_clk_out``
+     - 2 cycles
+   * - a falling edge of ``cfg_clk_out``
+     - 3 cycles
+
+Both counts occur for the rise, because the last landing of an exchange can
+fall in either phase of ``cfg_clk``.
+
+The term is a level and cannot be acknowledged. It holds ``irq`` high until
+``sync_req`` falls at the next arm write or at a core reset, and ``irq`` then
+falls as the table gives. After an arm, ``irq`` is low by the time the arm's
+write response (``axi_bvalid``) is seen.
+
+The interrupt handler therefore writes ``IRQ_ENABLE`` with bit 8 clear, and
+sets bit 8 again only after the write response of the next arm, by which
+time ``irq`` has fallen. Bit 8 set again earlier, while ``sync_req`` is still
+high, raises ``irq`` again for the exchange that was already handled. A write
+of bit 8 acts on ``irq`` one ``cfg_clk`` cycle after its write response
+rises, so a write that clears the bit lowers ``irq`` then unless an enabled
+tile error holds it.
+
 Where requests meet
 -------------------
 
@@ -521,7 +564,10 @@ running through it.
 
 A core reset alone clears the tiles (contexts, window maps, arm queues,
 staging, descriptor valid bits, error registers) and the core half of the
-configuration bridge, and lowers ``sync_req``. The read ports hold
+configuration bridge, and lowers ``sync_req``. ``IRQ_ENABLE`` is kept, bit 8
+included, and ``irq`` falls after ``sync_req`` by the exchange-end phase rule.
+The exchange-end term then stays low until the next exchange is closed and
+ends, and raises ``irq`` again if bit 8 is still set. The read ports hold
 ``rdK_req_ready`` low until it ends. The AXI port holds ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` low while it lasts, and a transaction
 already accepted completes with SLVERR. Descriptor memory and landing memory
@@ -530,7 +576,9 @@ can be armed. The group leaves a core reset at most 6 cycles after
 ``core_rst_n`` rises.
 
 A cfg reset alone clears the AXI4-Lite block, ``IRQ_ENABLE`` and the cfg half
-of the bridge, and lowers ``irq``. Exchange traffic and landing go on. A
+of the bridge, and lowers ``irq``. Bit 8 is cleared with the others, so
+``irq`` stays low after the reset even while ``sync_req`` is high. The reset
+does not affect ``sync_req``. Exchange traffic and landing go on. A
 request that the core half has outstanding completes inside the tile, and its
 response is discarded. The AXI port holds its ready signals low until the
 core half is idle. The group leaves a cfg reset at most 6 ``cfg_clk`` cycles
@@ -550,7 +598,8 @@ cfg reset alone. When both pins are first sampled high at the same
 cycles (8 cycles) after that edge, at the fourth rising edge of
 ``cfg_clk_out``. A joint reset that ends before ``cfg_clk_out`` stops leaves
 it running, and each domain leaves its reset as after a reset of that domain
-alone.
+alone. After a joint reset ``sync_req`` is low and bit 8 of ``IRQ_ENABLE``
+reads 0 with bits 7:0.
 
 In a reset held from power-on every register starts in an unknown state. The
 core domain's outputs hold their reset values (``rdK_req_ready``,

@@ -2,7 +2,7 @@ R17: release 1.0
 ================
 
 ``make release`` on a fresh clone of commit 53e2efe, the release commit,
-tagged ``v1.0``, with an empty build folder and an empty home, on 8
+with an empty build folder and an empty home, on 8
 threads. It built the tile from RTL to GDS and ran the tile's whole
 sign-off under the command's release bars (``signoff run --release``, in
 ``build/signoff/release_agu_tile``), then built the group from RTL to GDS

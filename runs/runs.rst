@@ -192,7 +192,7 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 2,627
    * - R17
      - both
-     - 53e2efe (v1.0)
+     - 53e2efe
      - release 1.0: make release from a clean checkout, release bars and record compared, SIGNOFF PASS at both levels
      - +42.4 (tile +64.5, flat +30.8)
      - 0
@@ -200,6 +200,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,627
+   * - R18
+     - ECO 1
+     - 932a09d
+     - ECO 1 on the release 1.0 group database, whole sign-off of the ECO recorded; frozen, equivalence and goals pass
+     - +42.9 (flat +29.7)
+     - 0
+     - +6.2 (flat +10.1)
+     - 0
+     - 0
+     - 2,629
    * - CI trial
      - both
      - f864180

@@ -7,67 +7,101 @@ copies of the hardened partition `agu_tile`. Each tile selects up to four
 streams a cycle, binds each window tag to a receive context, walks the
 window's three-dimensional descriptor and writes four 64-bit elements a cycle
 into eight landing banks, which the tile core reads through a 128-bit port.
-Configuration is an AXI4-Lite register block at 500 MHz.
+Configuration is an AXI4-Lite register block at 500 MHz, whose `irq` output
+reports the tiles' errors and, since ECO 1, the end of an exchange.
 
-![agu_group, routed, with its eight tiles (runs R16 and R17)](doc/agu_group_final.png)
+![agu_group with ECO 1, routed, with its eight tiles (run R18)](doc/agu_group_eco1_final.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 53e2efe, tagged `v1.0`. On a clean checkout of it,
-with an empty build folder and an empty home, `make release` (run R17,
-2 h 15 min on 8 threads) built both levels from RTL to GDS and gave:
+Release 1.1 is ECO 1, the exchange-end interrupt, made on the routed group
+database of release 1.0. Bit 8 of `IRQ_ENABLE` enables `sync_req` onto
+`irq`, through a new `core_clk` register in the configuration bridge that
+loads only at falling edges of `cfg_clk` (`doc/interface.rst`, Exchange-end
+interrupt). The released RTL and bench stay as they are; the change is
+`eco/eco1.patch`, which make applies to a copy, and the ECO is a scripted
+stage (`flow/eco/`) that rebuilds the release 1.0 group with its own
+unchanged flow, places 11 new cells where fillers stood, moves no other cell
+and routes only the 28 touched nets. It has its own sign-off configuration,
+`signoff/agu_group_eco1.toml`, with the group's limits, a frozen table and
+its own targets. The release database has no spare cells, so the ECO
+changes the base layers and is not metal-only. The record is
+`runs/r18_eco1.rst`.
 
-- `SIGNOFF PASS agu_tile` and `SIGNOFF PASS agu_group` under the sign-off
-  command's release bars (`signoff run --release`, with nothing standing
-  open);
-- `SIGNOFF PASS agu_tile` (29 checks) and `SIGNOFF PASS agu_group`
-  (30 checks) from `make signoff` without `SIGNOFF_RECORD`, whose record
-  check compared each recorded figure of both levels with `runs/signoff.csv`, which
-  R16 renewed;
-- every project script of `make signoff`: flat timing across both levels
-  in both modes at SS and FF, the 27 block targets, scan shift through all
-  52 chains, four-state reset at both levels and the hand-off views.
+The release run, `make release` from a clean checkout with an empty build
+folder and home (R19), has not been made on this commit yet, so release 1.1
+is not signed off. Until it is, the figures below come from R18. The ECO's
+whole sign-off there passed 29 checks and failed `levels`, because its build
+folder held no whole run of the tile yet; after the tile's whole run (SIGNOFF
+PASS agu_tile) in the same folder, `--only power,ir,levels` passed and
+renewed the ECO's recorded power. No single run has yet given SIGNOFF PASS
+agu_group_eco1.
 
-The group's DRC ran on 480 of the die's 2,400 windows, as the command draws
-them. The RTL is frozen at commit 5c11ad3. Nothing stands in
-`signoff/pending`. R16 (87fb513, the same RTL, constraints and flow) gave
-the same figures; the table gives R17's.
+| release | commit | what | run |
+|---|---|---|---|
+| 1.0 | 53e2efe | both levels from RTL, signed off | R17 |
+| 1.1 | named by its release run, R19, once made | ECO 1 on release 1.0's group database | R19, not yet made |
 
-The group's clock plan changed in R15: the column stations are now clocked
-at their tiles' ingress registers rather than 40 to 53 ps after them, the
-west bay about 35 ps ahead of the group's mean, and the divider's data
-loads take one shared delay line. The group's own hold buffers fell from
-18.3% of its cell area to 8.15%, under the 10% target that holds at each
-level (`runs/r15_group_hold_cause.rst`).
-
-Each figure names its run; `runs/runs.rst` gives the commit.
+Each figure names its run; `runs/runs.rst` gives the commit. The group rows
+are those of the ECO's layout; the release 1.0 group's own figures, which
+the ECO leaves as they were, stand in R16 and R17.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +42.4 ps setup at SS, +6.5 ps hold at FF | R17 |
-| flat timing, func | met at SS and FF | setup +30.8 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R17 |
-| flat timing, shift | met at SS and FF | setup +735.1 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R17 |
-| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run, on the RTL and on the routed netlist | R17 |
+| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +42.9 ps setup at SS, +6.2 ps hold at FF | R17, R18 |
+| flat timing, func | met at SS and FF | setup +29.7 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R18 |
+| flat timing, shift | met at SS and FF | setup +735.1 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R18 |
+| ECO 1 paths | met at SS and FF | every path through the 11 new cells: setup +224.6 ps or more at SS, hold +25.2 ps or more at FF | R18 |
+| ECO 1 targets | cells moved 0, removed 0, added 22 or fewer, nets rerouted 64 or fewer | 0, 0, 11, 39 | R18 |
+| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run, on the RTL and on the routed netlist | R18 |
 | context update | one cycle | met: the tile bench checks every pair of consecutive cycles of a context, at every beat count and dimension wrap, against the model | R17 |
-| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R17 |
+| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R18 |
 | tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R17 |
-| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R17 |
-| insertion, core_clk | 595 ps or less | 427.1 ps at SS, 280.0 ps at FF, flops and SRAM pins, flat | R17 |
-| insertion, cfg_clk | 714 ps or less | 470.4 ps at SS, 303.0 ps at FF, flat | R17 |
-| skew across the block | 100 ps or less | core_clk 77.4 ps at SS and 44.9 ps at FF with the port registers; cfg_clk 11.3 ps at SS and 6.2 ps at FF | R17 |
-| hold buffers | under 10% of cell area, at each level | tile 5.48%, group's own cells 8.15%, block 5.66% | R17 |
-| SLVT share | 28% of cells or less | 3.85% of the block | R17 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%, group 0.70% with each tile's current from its own run | R17 |
-| die area | tile 22,473 um2, group 230,481 um2 | 22,472.97 and 230,479.79 um2 | R17 |
+| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R18 |
+| insertion, core_clk | 595 ps or less | 427.3 ps at SS, 280.0 ps at FF, flops and SRAM pins, flat | R18 |
+| insertion, cfg_clk | 714 ps or less | 471.1 ps at SS, 303.0 ps at FF, flat | R18 |
+| skew across the block | 100 ps or less | core_clk 77.4 ps at SS and 44.9 ps at FF with the port registers; cfg_clk 11.9 ps at SS and 6.2 ps at FF | R18 |
+| hold buffers | under 10% of cell area, at each level | tile 5.48%, group's own cells 8.14%, block 5.66% | R18 |
+| SLVT share | 28% of cells or less | 3.85% of the block | R18 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%, group 0.70% with each tile's current from its own run | R17, R18 |
+| die area | tile 22,473 um2, group 230,481 um2 | 22,472.97 and 230,479.79 um2, as in release 1.0 | R18 |
 | tile cells | about 24,000 as placed | 31,773 final without the 2,696 taps, 26,345 synthesized, 4 contexts | R17 |
-| group cells | about 13,000 | 15,620 own cells final without taps, of them 2,376 hold buffers; 269,804 in all with the eight tiles | R17 |
-| coverage | 90% lines and branches | tile 100% lines, 99.5% branches; group 99.4% lines, 97.7% branches | R17 |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 20 of 20, group 30 of 30 and 19 of 20; both survivors proven unobservable at the ports | R17, R13 |
+| group cells | about 13,000 | 15,631 own cells final without taps, of them 2,376 hold buffers and 11 from ECO 1; 269,815 in all with the eight tiles | R18 |
+| coverage | 90% lines and branches | tile 100% lines, 99.5% branches; group with ECO 1 99.4% lines, 97.9% branches | R17, R18 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 20 of 20, group with ECO 1 30 of 30 and 19 of 20; both survivors proven unobservable at the ports | R17, R18, R13 |
 
 What stays open: the known weaknesses, each with its cause, found by the
 checks or by reading them.
 
-- The group's own run reads hold at FF as +6.5 ps (R12: +10.4 ps), at the
+- ECO 1 needed the base layers: the release 1.0 database has no spare
+  cells, so each of the 11 cells took the place of fillers (69 removed, 12
+  new) and the ECO is not metal-only. A later ECO would need the same, or
+  spares placed in a new release.
+- One bad copy of the ECO bench is not caught, a listed miss:
+  `eco1_irq_fall_late.sed` keeps the exchange end one cycle longer after
+  `sync_req` falls, which shows only when `sync_req` falls at a rising edge
+  of `cfg_clk_out` with the bridge's reset stage high. An arm reaches the
+  core half at one phase only, so `sync_req` falls at a falling edge, and a
+  core reset clears the term through the reset stage; no run reaches the
+  case (`mk/eco_bench.mk`). The fall after an arm is therefore measured at
+  one phase, and the other phase only at core resets.
+- The ECO bench's new checks that `sync_req` stays high through a cfg reset
+  and that the first access after the new reset cases is taken within 24
+  cycles have no bad input of their own. The bench times the tiles' error
+  term on `irq` loosely (8 to 12 cycles) as before, and the reference model
+  takes no `stat_err` from the pins.
+- Flat setup at SS fell from +30.8 to +29.7 ps with the ECO, at
+  `xin_tag[3]`, which the ECO does not touch. Its budget counts from the
+  group's mean arrival, which moved by 0.1 ps; the other 1.0 ps is not
+  traced (R18).
+- The ECO's hold stage would name any buffer it adds `eco1_hold_*`, which
+  the block target script, counting hold buffers by names that begin with
+  `hold`, would miss. R18 needed none.
+- R18's whole ECO run took the bench as it stood while its final form was
+  written; the final bench passed the design and bench checks and all its
+  bad copies on their own, and has not yet been through a whole run.
+- The group's own run reads hold at FF as +6.2 ps with ECO 1 (R18; +6.5 ps
+  in R16 and R12's +10.4 ps), at the
   read-port input `rd2_req_addr[0]`, which runs through one input buffer
   into tile 2 and is timed against the tile's model and the port's budget
   (min 0, counted from a reference register's clock pin). The cause is the
@@ -130,12 +164,15 @@ command's lock, design, bench, coverage and mutant checks at both levels, the
 tile's flow through placement with its floorplan and scan check, equivalence
 of the tile's netlists with the RTL, the early constraint checks of both
 levels (the group's after its placement, which needs the routed tile's
-views), and the block target script on its bad cases. The group's bench
-checks take longest, so they run alone on eight threads at normal priority,
+views), the block target script on its bad cases, a check that
+`eco/eco1.patch` applies to the locked `rtl/`, `tb/` and `model/` with no
+offset or fuzz, and the ECO configuration's lock, design and bench checks on
+the patched copy. The group's bench checks take longest, so they run alone on eight threads at normal priority,
 while the other steps run three at a time on four threads each at a lower
 priority. A step that fails doesn't stop the others. The last line counts
 the steps that passed and names those that failed, and `make ci-fails`
-shows it naming one.
+shows it naming one. A trial of 932a09d (`.ci/run` on a clean clone, empty
+home) ended `ci: 12 passed, 0 failed` in 13 min 45 s, beside other runs.
 
 | target | what it does |
 |---|---|
@@ -147,12 +184,17 @@ shows it naming one.
 | `make targets` | the block targets that the sign-off command leaves to the project |
 | `make scan-shift-tile`, `make scan-shift-group` | shift through every scan chain of the routed netlists |
 | `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset |
-| `make handoff` | GDS, LEF, Liberty models by mode and corner, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`); `make handoff-check` loads them, `make handoff-check-fails` shows it fail |
+| `make handoff` | GDS, LEF, Liberty models by mode and corner, netlists, SPEF, SDC and insertion tables in `build/handoff`, the group's from the ECO's layout (`doc/handoff.rst`); `make handoff-check` loads them and compares the group's LEF with release 1.0's, `make handoff-check-fails` shows it fail |
 | `make handoff-insertion-doc RUN=R16` | writes `doc/insertion.rst` from the hand-off's insertion tables |
 | `make bench-latency-fails`, `make bench-walk-fails`, `make bench-walk-cases-fails` | the benches' latency and walk checks on copies of the RTL or bench with one stage more, a late walk update or no directed walk window, each of which must fail (simulator; not in CI) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command whole at each level, and the scripts above; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make eco-src`, `make eco-patch-check` | the patched copy of `rtl/`, `tb/` and `model/` under `build/agu_group_eco1/src`, and the check that the patch applies to the locked files exactly |
+| `make eco-final` | ECO 1 on the routed release 1.0 group: the patched copy synthesized as the reference, then the edit, route, hold and final stages, the GDS and the picture |
+| `make eco-paths` | the worst path through each new cell and into each ECO endpoint, setup at SS and hold at FF, a session each |
+| `make eco-flat-timing`, `make eco-targets`, `make scan-shift-eco`, `make reset-x-eco` | flat timing, the block targets, scan shift and the four-state runs on the ECO's layout and netlist |
+| `make eco-bench-fails` | the ECO bench's checks on 16 bad copies of the patched RTL or bench, each of which must fail (simulator; not in CI) |
+| `make signoff` | every level from a clean checkout to GDS, ECO 1 included, the sign-off command whole for the tile, the release 1.0 group and the ECO, and the scripts above on both groups; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make group-hold-corners` | hold from the routed group's input ports at FF, read with the fast corner alone and with both corners in one session |
-| `make release` | the sign-off command's release bars at both levels (`--release`, nothing may stand open), each in its own folder under `build/signoff`, and then `make signoff` without `SIGNOFF_RECORD` |
+| `make release` | the sign-off command's release bars for the tile, the release 1.0 group and the ECO (`--release`, nothing may stand open), each in its own folder under `build/signoff`, and then `make signoff` without `SIGNOFF_RECORD` |
 | `make proof-desc-read` | the proof that the group's surviving mutant 105 changes no output of the group, with two tasks that must fail (needs SymbiYosys and Yices; not in CI) |
 | `make proof-staging-free` | the proof that a staging slot is never freed while a write is pending, which makes the tile's surviving mutant 25 equivalent (needs SymbiYosys and Yices; not in CI); `make proof-staging-free-fails` shows it fail without the tile's lane order |
 | `make model` | the Murphi models of the sequencer and its pipeline (needs Debian's `rumur`; not in CI) |
@@ -173,4 +215,6 @@ in `tools/README.rst`. `build/` is a scratch folder and is never committed.
   tile's port budgets.
 - `doc/integration.rst`: the notes for chip integration.
 - `doc/insertion.rst`: clock insertion per tile and per SRAM, generated.
-- `runs/`: the run table and a record of each run that decided something.
+- `runs/`: the run table and a record of each run that decided something;
+  `runs/r18_eco1.rst` covers ECO 1.
+- `eco/eco1.patch`: ECO 1's change to the released RTL, bench and model.
