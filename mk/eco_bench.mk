@@ -75,6 +75,15 @@ $(eval $(call eco_bad_input,core-reset-clears-bit8,eco1_core_reset_clears_bit8,r
   IRQ_ENABLE read 0x00000000 after a core reset$(comma) expected 0x000001ff))
 $(eval $(call eco_bad_input,core-reset-holds-irq,eco1_core_reset_holds_irq,rtl/agu_bridge_core.sv,+test=corereset,\
   irq fell [0-9]+ cycles after sync_req fell at a cfg_clk_out (rising|falling) edge \(core reset\)$(comma) expected [23]))
+$(eval $(call eco_bad_input,cfg-reset-clears-core-half,eco1_cfg_reset_clears_core_half,rtl/agu_group.sv,+test=cfgreset,\
+  sync_req fell at a cfg reset))
+# The cfg copy holds its readies only after a cfg reset taken with the exchange end
+# high. Held after every cfg reset, the reads of the earlier cfg resets in traffic
+# fail first, under their own check.
+$(eval $(call eco_bad_input,cfg-reset-stalls-access,eco1_cfg_reset_stalls_access,rtl/agu_axi_slave.sv,+test=cfgreset,\
+  first read after the cfg reset accepted [0-9]+ cycles after cfg_rst_n rose))
+$(eval $(call eco_bad_input,core-reset-stalls-access,eco1_core_reset_stalls_access,rtl/agu_bridge_core.sv,+test=corereset,\
+  IRQ_ENABLE read offered during the core reset not accepted within 24 cycles after it))
 
 # BOTH TERMS
 $(eval $(call eco_bad_input,irq-end-masked,eco1_irq_end_masked,rtl/agu_axi_slave.sv,+test=errors,\
@@ -91,7 +100,14 @@ $(eval $(call eco_bad_input,irq-end-priority,eco1_irq_end_priority,rtl/agu_axi_s
 # stays out of eco-bench-fails until a run does.
 $(eval $(call eco_bad_input,irq-fall-late,eco1_irq_fall_late,rtl/agu_bridge_core.sv,+test=sync,\
   irq fell 4 cycles after sync_req fell at a cfg_clk_out rising edge$(comma) expected 2))
-ECO_BENCH_TARGETS := $(filter-out eco-bench-irq-fall-late,$(ECO_BENCH_TARGETS))
+
+# The copy lowers sync_req while a cfg reset lasts, and sync_req is high again
+# before the reset ends. The check samples sync_req only after the reset and the
+# first read that follows it, so the run passes and the target fails. It stays out
+# of eco-bench-fails until the bench watches sync_req through the reset itself.
+$(eval $(call eco_bad_input,cfg-reset-pulses-sync,eco1_cfg_reset_pulses_sync,rtl/agu_group.sv,+test=cfgreset,\
+  sync_req fell at a cfg reset))
+ECO_BENCH_TARGETS := $(filter-out eco-bench-irq-fall-late eco-bench-cfg-reset-pulses-sync,$(ECO_BENCH_TARGETS))
 
 .PHONY: eco-bench-fails
 eco-bench-fails: $(ECO_BENCH_TARGETS)

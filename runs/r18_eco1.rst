@@ -10,7 +10,7 @@ picosecond in flat timing. The whole sign-off of the ECO configuration ran
 once with ``--record`` on 8 threads (42 min 45 s), with the bench of the
 patch as it stood while 932a09d was written. 932a09d's bench then passed
 the design and bench checks (15 of 15 items) in a run of its own, and
-``make eco-bench-fails`` passed all 16 of its bad copies.
+``make eco-bench-fails`` passed all 17 of its runs on bad copies.
 
 How the ECO goes
 ----------------

@@ -85,11 +85,15 @@ checks or by reading them.
   core reset clears the term through the reset stage; no run reaches the
   case (`mk/eco_bench.mk`). The fall after an arm is therefore measured at
   one phase, and the other phase only at core resets.
-- The ECO bench's new checks that `sync_req` stays high through a cfg reset
-  and that the first access after the new reset cases is taken within 24
-  cycles have no bad input of their own. The bench times the tiles' error
-  term on `irq` loosely (8 to 12 cycles) as before, and the reference model
-  takes no `stat_err` from the pins.
+- A second bad copy of the ECO bench is not caught, a listed miss:
+  `eco1_cfg_reset_pulses_sync.sed` lowers `sync_req` only while a cfg reset
+  lasts. The check that `sync_req` stays high through a cfg reset samples it
+  after the reset and the first read that follows, and so passes the copy.
+  A copy that keeps `sync_req` low after the reset fails the check, as do
+  copies that delay the first access after a cfg reset or a core reset
+  (`mk/eco_bench.mk`). The bench times the tiles' error term on `irq`
+  loosely (8 to 12 cycles) as before, and the reference model takes no
+  `stat_err` from the pins.
 - Flat setup at SS fell from +30.8 to +29.7 ps with the ECO, at
   `xin_tag[3]`, which the ECO does not touch. Its budget counts from the
   group's mean arrival, which moved by 0.1 ps; the other 1.0 ps is not
@@ -191,7 +195,7 @@ home) ended `ci: 12 passed, 0 failed` in 13 min 45 s, beside other runs.
 | `make eco-final` | ECO 1 on the routed release 1.0 group: the patched copy synthesized as the reference, then the edit, route, hold and final stages, the GDS and the picture |
 | `make eco-paths` | the worst path through each new cell and into each ECO endpoint, setup at SS and hold at FF, a session each |
 | `make eco-flat-timing`, `make eco-targets`, `make scan-shift-eco`, `make reset-x-eco` | flat timing, the block targets, scan shift and the four-state runs on the ECO's layout and netlist |
-| `make eco-bench-fails` | the ECO bench's checks on 16 bad copies of the patched RTL or bench, each of which must fail (simulator; not in CI) |
+| `make eco-bench-fails` | the ECO bench's checks in 20 runs on bad copies of the patched RTL or bench, each of which must fail (simulator; not in CI); the two listed misses stand as targets of their own outside it |
 | `make signoff` | every level from a clean checkout to GDS, ECO 1 included, the sign-off command whole for the tile, the release 1.0 group and the ECO, and the scripts above on both groups; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make group-hold-corners` | hold from the routed group's input ports at FF, read with the fast corner alone and with both corners in one session |
 | `make release` | the sign-off command's release bars for the tile, the release 1.0 group and the ECO (`--release`, nothing may stand open), each in its own folder under `build/signoff`, and then `make signoff` without `SIGNOFF_RECORD` |
