@@ -210,6 +210,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,629
+   * - R19
+     - all three
+     - 8bc4434
+     - release 1.1: make release from a clean checkout, release bars and records compared, SIGNOFF PASS for the tile, the release 1.0 group and ECO 1
+     - +42.9 (tile +64.5, flat +29.7)
+     - 0
+     - +6.2 (tile +9.1, flat +10.1)
+     - 0
+     - 0
+     - 2,629
    * - CI trial
      - both
      - f864180
@@ -243,3 +253,8 @@ passed, 0 failed``.
 Two more trials on this machine, each alone on it: at bf4dcae, the
 release record, in 16 min 25 s, and at b2c11ba in 16 min 5 s, each ending
 with ``ci: 10 passed, 0 failed``.
+The CI set then grew to 12 steps with the ECO's patch and bench checks. A
+trial at 932a09d took 13 min 45 s beside other runs. One at 517b83b ran
+during R19 on a third of the cores (two steps at a time on two threads each,
+the group's bench on four) and took 21 min 9 s. Each ended with ``ci: 12
+passed, 0 failed``.

@@ -10,7 +10,7 @@ into eight landing banks, which the tile core reads through a 128-bit port.
 Configuration is an AXI4-Lite register block at 500 MHz, whose `irq` output
 reports the tiles' errors and, since ECO 1, the end of an exchange.
 
-![agu_group with ECO 1, routed, with its eight tiles (run R18)](doc/agu_group_eco1_final.png)
+![agu_group with ECO 1, routed, with its eight tiles (runs R18 and R19)](doc/agu_group_eco1_final.png)
 
 ## Release 1.1
 
@@ -25,50 +25,60 @@ unchanged flow, places 11 new cells where fillers stood, moves no other cell
 and routes only the 28 touched nets. It has its own sign-off configuration,
 `signoff/agu_group_eco1.toml`, with the group's limits, a frozen table and
 its own targets. The release database has no spare cells, so the ECO
-changes the base layers and is not metal-only. The record is
+changes the base layers and is not metal-only. The ECO's record is
 `runs/r18_eco1.rst`.
 
-The release run, `make release` from a clean checkout with an empty build
-folder and home (R19), has not been made on this commit yet, so release 1.1
-is not signed off. Until it is, the figures below come from R18. The ECO's
-whole sign-off there passed 29 checks and failed `levels`, because its build
-folder held no whole run of the tile yet; after the tile's whole run (SIGNOFF
-PASS agu_tile) in the same folder, `--only power,ir,levels` passed and
-renewed the ECO's recorded power. No single run has yet given SIGNOFF PASS
-agu_group_eco1.
+Release 1.1 is commit 8bc4434. Its release run, R19 (`runs/r19_release.rst`),
+was `make release` from a clean checkout with an empty build folder and
+home. It passed at all three configurations, first under the sign-off
+command's release bars and then in `make signoff`, whose record checks
+found every recorded figure equal:
+
+```
+SIGNOFF PASS agu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS agu_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF PASS agu_group_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+make signoff: 15 passed, 0 failed
+make release: 4 passed, 0 failed
+```
+
+The commits after 8bc4434 add bad inputs for the ECO bench's reset checks
+and these records. They change no design, bench, flow or sign-off file.
 
 | release | commit | what | run |
 |---|---|---|---|
 | 1.0 | 53e2efe | both levels from RTL, signed off | R17 |
-| 1.1 | named by its release run, R19, once made | ECO 1 on release 1.0's group database | R19, not yet made |
+| 1.1 | 8bc4434 | ECO 1 on release 1.0's group database, signed off | R19 |
 
-Each figure names its run; `runs/runs.rst` gives the commit. The group rows
-are those of the ECO's layout; the release 1.0 group's own figures, which
-the ECO leaves as they were, stand in R16 and R17.
+Each figure names its run, and `runs/runs.rst` gives the commit. R19
+rebuilt R17's tile and R18's ECO layout from release 1.1, and its record
+checks and scripts gave the same figures. The group rows are those of the
+ECO's layout. The release 1.0 group's own figures stand in R16, R17 and
+R19, since the ECO leaves them as they were.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +42.9 ps setup at SS, +6.2 ps hold at FF | R17, R18 |
-| flat timing, func | met at SS and FF | setup +29.7 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R18 |
-| flat timing, shift | met at SS and FF | setup +735.1 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R18 |
-| ECO 1 paths | met at SS and FF | every path through the 11 new cells: setup +224.6 ps or more at SS, hold +25.2 ps or more at FF | R18 |
-| ECO 1 targets | cells moved 0, removed 0, added 22 or fewer, nets rerouted 64 or fewer | 0, 0, 11, 39 | R18 |
-| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run, on the RTL and on the routed netlist | R18 |
-| context update | one cycle | met: the tile bench checks every pair of consecutive cycles of a context, at every beat count and dimension wrap, against the model | R17 |
-| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R18 |
-| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R17 |
-| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R18 |
-| insertion, core_clk | 595 ps or less | 427.3 ps at SS, 280.0 ps at FF, flops and SRAM pins, flat | R18 |
-| insertion, cfg_clk | 714 ps or less | 471.1 ps at SS, 303.0 ps at FF, flat | R18 |
-| skew across the block | 100 ps or less | core_clk 77.4 ps at SS and 44.9 ps at FF with the port registers; cfg_clk 11.9 ps at SS and 6.2 ps at FF | R18 |
-| hold buffers | under 10% of cell area, at each level | tile 5.48%, group's own cells 8.14%, block 5.66% | R18 |
-| SLVT share | 28% of cells or less | 3.85% of the block | R18 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%, group 0.70% with each tile's current from its own run | R17, R18 |
-| die area | tile 22,473 um2, group 230,481 um2 | 22,472.97 and 230,479.79 um2, as in release 1.0 | R18 |
+| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +42.9 ps setup at SS, +6.2 ps hold at FF | R19 |
+| flat timing, func | met at SS and FF | setup +29.7 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R19 |
+| flat timing, shift | met at SS and FF | setup +735.1 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R19 |
+| ECO 1 paths | met at SS and FF | every path through the 11 new cells: setup +224.6 ps or more at SS, hold +25.2 ps or more at FF | R19 |
+| ECO 1 targets | cells moved 0, removed 0, added 22 or fewer, nets rerouted 64 or fewer | 0, 0, 11, 39 | R19 |
+| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run, on the RTL and on the routed netlist | R19 |
+| context update | one cycle | met: the tile bench checks every pair of consecutive cycles of a context, at every beat count and dimension wrap, against the model | R19 |
+| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R19 |
+| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R19 |
+| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R19 |
+| insertion, core_clk | 595 ps or less | 427.3 ps at SS, 280.0 ps at FF, flops and SRAM pins, flat | R19 |
+| insertion, cfg_clk | 714 ps or less | 471.1 ps at SS, 303.0 ps at FF, flat | R19 |
+| skew across the block | 100 ps or less | core_clk 77.4 ps at SS and 44.9 ps at FF with the port registers; cfg_clk 11.9 ps at SS and 6.2 ps at FF | R19 |
+| hold buffers | under 10% of cell area, at each level | tile 5.48%, group's own cells 8.14%, block 5.66% | R19 |
+| SLVT share | 28% of cells or less | 3.85% of the block | R19 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%, group 0.70% with each tile's current from its own run | R19 |
+| die area | tile 22,473 um2, group 230,481 um2 | 22,472.97 and 230,479.79 um2, as in release 1.0 | R19 |
 | tile cells | about 24,000 as placed | 31,773 final without the 2,696 taps, 26,345 synthesized, 4 contexts | R17 |
-| group cells | about 13,000 | 15,631 own cells final without taps, of them 2,376 hold buffers and 11 from ECO 1; 269,815 in all with the eight tiles | R18 |
-| coverage | 90% lines and branches | tile 100% lines, 99.5% branches; group with ECO 1 99.4% lines, 97.9% branches | R17, R18 |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 20 of 20, group with ECO 1 30 of 30 and 19 of 20; both survivors proven unobservable at the ports | R17, R18, R13 |
+| group cells | about 13,000 | 15,631 own cells final without taps, of them 2,376 hold buffers and 11 from ECO 1; 269,815 in all with the eight tiles | R19 |
+| coverage | 90% lines and branches | tile 100% lines, 99.5% branches; group with ECO 1 99.4% lines, 97.9% branches | R19 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 20 of 20, group with ECO 1 30 of 30 and 19 of 20; both survivors proven unobservable at the ports | R19, R13 |
 
 What stays open: the known weaknesses, each with its cause, found by the
 checks or by reading them.
@@ -101,9 +111,6 @@ checks or by reading them.
 - The ECO's hold stage would name any buffer it adds `eco1_hold_*`, which
   the block target script, counting hold buffers by names that begin with
   `hold`, would miss. R18 needed none.
-- R18's whole ECO run took the bench as it stood while its final form was
-  written; the final bench passed the design and bench checks and all its
-  bad copies on their own, and has not yet been through a whole run.
 - The group's own run reads hold at FF as +6.2 ps with ECO 1 (R18; +6.5 ps
   in R16 and R12's +10.4 ps), at the
   read-port input `rd2_req_addr[0]`, which runs through one input buffer
@@ -176,7 +183,9 @@ while the other steps run three at a time on four threads each at a lower
 priority. A step that fails doesn't stop the others. The last line counts
 the steps that passed and names those that failed, and `make ci-fails`
 shows it naming one. A trial of 932a09d (`.ci/run` on a clean clone, empty
-home) ended `ci: 12 passed, 0 failed` in 13 min 45 s, beside other runs.
+home) ended `ci: 12 passed, 0 failed` in 13 min 45 s, beside other runs. A
+trial of 517b83b (`make ci` on a clean clone, empty home) ended the same
+way in 21 min 9 s, on a third of the cores during R19.
 
 | target | what it does |
 |---|---|
