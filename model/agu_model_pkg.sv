@@ -1246,4 +1246,53 @@ package agu_model_pkg;
 
   endclass
 
+  // GROUP INTERRUPT
+  //
+  // IRQ_ENABLE and the exchange-end term of irq, as seen at the group's pins.
+  // core_edge() once a cycle with sync_req and cfg_clk_out after the edge, then
+  // write() for an IRQ_ENABLE write whose response rose at that edge, and
+  // cfg_reset() while cfg_rst_n is low. A core reset keeps the register.
+  class agu_irq_model;
+
+    logic [8:0] enable;
+    bit         end_seen;            // the exchange end as the cfg half holds it
+    bit         end_term;            // the exchange-end term of irq
+    bit         sync_last;
+    logic       clock_last;
+
+    function new();
+      end_seen   = 0;
+      sync_last  = 0;
+      clock_last = 1'b0;
+      cfg_reset();
+    endfunction
+
+    function void cfg_reset();
+      enable   = '0;
+      end_term = 0;
+    endfunction
+
+    function void write(logic [31:0] data);
+      enable = data[8:0];
+    endfunction
+
+    function logic [31:0] read();
+      return {23'h0, enable};
+    endfunction
+
+    function bit tile_term(logic [7:0] stat_err);
+      return |(enable[7:0] & stat_err);
+    endfunction
+
+    // The exchange end is taken at falling edges of cfg_clk and reaches irq at
+    // the next rising edge, with the enable as it stood before that edge.
+    function void core_edge(bit sync_req, logic cfg_clk_out);
+      if (cfg_clk_out === 1'b1 && clock_last === 1'b0) end_term = enable[8] && end_seen;
+      else if (cfg_clk_out === 1'b0 && clock_last === 1'b1) end_seen = sync_last;
+      sync_last  = sync_req;
+      clock_last = cfg_clk_out;
+    endfunction
+
+  endclass
+
 endpackage

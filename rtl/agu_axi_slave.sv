@@ -24,6 +24,7 @@ module agu_axi_slave (
 
   // INTERRUPT
   input  logic [7:0]  stat_err,           // core_clk registers
+  input  logic        exch_end,           // core_clk register
   output logic        irq,
 
   // BRIDGE
@@ -54,7 +55,7 @@ module agu_axi_slave (
   logic [15:2] addr_q;
   logic [31:0] wdata_q;
   logic        strobe_full_q;
-  logic [7:0]  irq_enable_q;
+  logic [8:0]  irq_enable_q;
   logic        group;
   logic        at_status;
   logic        at_close;
@@ -98,7 +99,7 @@ module agu_axi_slave (
       answer_resp = SLVERR;
     end else if (state_q == ACCEPT && at_irq_enable) begin
       answer = 1'b1;
-      answer_rdata = write_q ? '0 : {24'b0, irq_enable_q};
+      answer_rdata = write_q ? '0 : {23'b0, irq_enable_q};
     end else if (state_q == WAIT && fwd_done) begin
       answer = 1'b1;
       answer_rdata = fwd_rdata;
@@ -189,7 +190,7 @@ module agu_axi_slave (
     if (!cfg_rst_n)
       irq_enable_q <= '0;
     else if (state_q == ACCEPT && at_irq_enable && write_q && !refuse)
-      irq_enable_q <= wdata_q[7:0];
+      irq_enable_q <= wdata_q[8:0];
   end
 
   // INTERRUPT
@@ -197,7 +198,7 @@ module agu_axi_slave (
     if (!cfg_rst_n)
       irq <= 1'b0;
     else
-      irq <= |(irq_enable_q & stat_err);
+      irq <= |(irq_enable_q & {exch_end, stat_err});
   end
 
 endmodule

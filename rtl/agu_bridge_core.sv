@@ -17,6 +17,7 @@ module agu_bridge_core (
   output logic [31:0]  ack_rdata,
   output logic         ack_err,
   output logic [7:0]   status_err,
+  output logic         status_end,
 
   // STATIONS
   output logic [7:0]   tile_req_valid,    // one bit for each tile
@@ -188,6 +189,7 @@ module agu_bridge_core (
       ack_rdata <= rdata_next;
       ack_err <= err_next;
       status_err <= tile_err_next;
+      status_end <= rst_q && sync_req;
     end
   end
 

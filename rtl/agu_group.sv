@@ -131,6 +131,7 @@ module agu_group (
   logic [7:0]        stat_done;
   logic [7:0]        stat_err;
   logic [7:0]        status_err;
+  logic              status_end;
   logic              closed;
 
   logic [7:0]        bridge_req_valid;
@@ -410,6 +411,7 @@ module agu_group (
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
     .stat_err    (status_err),
+    .exch_end    (status_end),
     .irq         (irq),
     .fwd_valid   (fwd_valid),
     .fwd_group   (fwd_group),
@@ -465,6 +467,7 @@ module agu_group (
     .ack_rdata      (link_rdata),
     .ack_err        (link_err),
     .status_err     (status_err),
+    .status_end     (status_end),
     .tile_req_valid (bridge_req_valid),
     .tile_req_write (bridge_req_write),
     .tile_req_addr  (bridge_req_addr),
@@ -696,8 +699,8 @@ module agu_group (
   // The check waits for core_rst_n, since the registers are unknown before it.
   always @(posedge core_clk) begin
     if (core_rst_n && !$past(cfg_phase))
-      assert ({core_ready, core_linked, link_ack, link_rdata, link_err, status_err} ===
-              $past({core_ready, core_linked, link_ack, link_rdata, link_err, status_err}));
+      assert ({core_ready, core_linked, link_ack, link_rdata, link_err, status_err, status_end} ===
+              $past({core_ready, core_linked, link_ack, link_rdata, link_err, status_err, status_end}));
   end
 
   // Nor does the release stretch.

@@ -93,3 +93,7 @@ min = 32.0
 [[goal]]
 figure = "die_area_um2"
 max = 230481
+
+[[goal]]
+figure = "power_mw"
+max = 426.8

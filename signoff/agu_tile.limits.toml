@@ -28,3 +28,7 @@ macro_mw.fakeram7_64x256 = 3.5
 [[goal]]
 figure = "die_area_um2"
 max = 22473
+
+[[goal]]
+figure = "power_mw"
+max = 51.4
