@@ -14,5 +14,3 @@ include mk/scan.mk
 include mk/handoff.mk
 include mk/proof.mk
 include mk/bench.mk
-include mk/eco.mk
-include mk/eco_bench.mk

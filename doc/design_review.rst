@@ -189,9 +189,10 @@ E1 to E5 were fixed in the plan before work on the ECO started.
        beside ``status_err``, loads only while ``cfg_phase`` is high and
        feeds the cfg half. It joins the group's assertion that nothing
        toward the cfg half changes at a ``cfg_clk`` rising edge.
-     - the ECO's group bench with that assertion in every run; the ECO
-       level's gate-level runs (sign-off gatesim on the ECO netlist) and
-       the timing of the new paths at SS and FF, R18
+     - the group bench with that assertion in every run; the gate-level
+       runs (sign-off gatesim) and the timing of the new paths at SS and
+       FF, R18 on the ECO's layout and, from revision B, the group's own
+       sign-off
    * - E2
      - The rise of ``irq`` after ``sync_req`` differs by one cycle between
        the two phases of ``cfg_clk``, so a single cycle count fails one
@@ -199,7 +200,7 @@ E1 to E5 were fixed in the plan before work on the ECO started.
      - high
      - The interface note gives the rise by phase.
      - group bench ``sync``, with the last beat moved by one cycle to check
-       both phases; ``make eco-bench-fails`` (a late and an unregistered
+       both phases; ``make bench-end-fails`` (a late and an unregistered
        copy, each wrong at one phase)
    * - E3
      - The release database has no free site, because fillers close every
@@ -211,7 +212,8 @@ E1 to E5 were fixed in the plan before work on the ECO started.
        out, so the frozen table keeps placement with no exception, and the
        cell targets count without fillers.
      - the frozen check and the goals of the ECO configuration's sign-off
-       run, R18
+       run, R18. Revision B lays the interrupt out with the group, and the
+       ECO configuration is retired.
    * - E4
      - The level term cannot be acknowledged. It holds ``irq`` until the
        next arm, and bit 8 set again before that arm raises ``irq`` for an

@@ -9,17 +9,17 @@ group's. Every file is built from the routed layouts into ``build/handoff``
 by ``make handoff``. The integration notes give the pins, clocks, budgets,
 resets, scan chains and supply as the chip sees them.
 
-Since release 1.1 the group's files come from the layout of ECO 1, which is
-the release 1.0 database with 11 cells added in the places of fillers and 28
-nets routed again. The ECO moved no pin and no cell of the release, and
-``make handoff-check`` writes the LEF from the release 1.0 database as well
-and compares the two: they are equal. The Liberty models carry ``irq`` as
-before, since the ECO changed only what feeds its register. Its new source,
-the exchange end, is timed inside the group, from ``status_end`` in the
+The group's files come from the group's own routed layout. Release 1.1
+took them from the layout of ECO 1, the release 1.0 database with 11 cells
+added. Revision B has the exchange-end interrupt in the RTL, so the group
+flow lays it out with the rest. No pin, port or outline changes, and
+``make handoff-check`` compares the group's LEF with release 1.1's by its
+SHA-256. The Liberty models carry ``irq`` as before. In release 1.1 its
+exchange-end source was timed inside the group, from ``status_end`` in the
 bridge to the ``irq`` register, with +608.7 ps of setup at SS and +38.5 ps
-of hold at FF (R18). At the pin ``irq`` has +638.6 ps of setup slack against
-its 1,000 ps budget at SS and +108.9 ps of hold at FF, as the integration
-notes give.
+of hold at FF (R18). At the pin ``irq`` had +638.6 ps of setup slack
+against its 1,000 ps budget at SS and +108.9 ps of hold at FF, as the
+integration notes give.
 
 Files
 -----

@@ -210,14 +210,14 @@ Interrupt
 
 ``irq`` is a ``cfg_clk`` register at the east edge, timed against
 ``cfg_clk_out`` at its pin with the AXI4-Lite budget. It is high while an
-enabled tile has its error flag set or, since ECO 1, while bit 8 of
+enabled tile has its error flag set or, since release 1.1, while bit 8 of
 ``IRQ_ENABLE`` is set and ``sync_req`` is high. The exchange end reaches it
 from ``status_end``, a ``core_clk`` register in the bridge that loads only
 at falling edges of ``cfg_clk``, so ``irq`` rises 2 or 3 cycles after
 ``sync_req`` by the phase of ``cfg_clk_out`` (the interface note,
 Exchange-end interrupt). The term is a level: the handler clears bit 8 and
-sets it again only after the next arm's write response. The ECO left the
-register and its path to the pin as they were. At the pin ``irq`` changes
+sets it again only after the next arm's write response. In release 1.1, at
+the pin ``irq`` changes
 400.8 ps after the ``cfg_clk_out`` edge at SS and 75.2 ps after it at FF,
 with +638.6 ps of setup slack against the 1,000 ps budget at SS and
 +108.9 ps of hold at FF (R18, the group on the tile's views).
@@ -295,8 +295,9 @@ reset synchronizers are on no chain.
      - ``core_clk``
      - 775 or 776 (4,652 a tile)
 
-ECO 1 spliced its two flops into chains 1 and 3 without stitching them
-again, so no scan pin moved. Only shifting has been simulated on the routed
+In release 1.1, ECO 1 spliced its two flops into chains 1 and 3 without
+stitching them again. From revision B the group's flow stitches them with
+the rest, and no scan pin moves. Only shifting has been simulated on the routed
 netlists, through all 52 chains (R16, and R18 with ECO 1). Capture has not.
 
 Supply

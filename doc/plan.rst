@@ -383,12 +383,12 @@ crossbar and its pipeline flops. The group's own cells are over the plan
 mostly by its hold buffers, which the ingress and read ports need against
 the group's mean clock arrival (Clocks).
 
-ECO 1
------
+Exchange-end interrupt
+----------------------
 
-ECO 1 adds the exchange-end interrupt. Bit 8 of ``IRQ_ENABLE`` enables
-``sync_req`` onto ``irq``, as Exchange-end interrupt in the interface note
-gives. The exchange end reaches the cfg half through a new ``core_clk``
+The exchange-end interrupt came with release 1.1. Bit 8 of ``IRQ_ENABLE``
+enables ``sync_req`` onto ``irq``, as Exchange-end interrupt in the
+interface note gives. The exchange end reaches the cfg half through a new ``core_clk``
 register, ``status_end``, in the bridge's core half beside ``status_err``.
 It loads only at core edges where ``cfg_phase`` is high, which are falling
 edges of ``cfg_clk``, so it never changes at a ``cfg_clk`` rising edge. A
@@ -398,43 +398,9 @@ not in silicon, where it arrives some 75 ps after them. ``status_end`` joins
 the group's assertion that nothing toward the cfg half changes at a
 ``cfg_clk`` rising edge.
 
-The ECO is made on the routed group database of release 1.0 (commit
-53e2efe). ``rtl/``, ``tb/`` and ``model/`` stay as released, and the change
-is a patch in ``eco/`` that make applies to a copy under ``build/``. The ECO
-stage removes fillers only where its cells go, refills the gaps and moves no
-other cell. Each of its two new scan flops is spliced into one existing
-link, without restitching: the ``status_end`` flop into one of the group's
-``core_clk`` chains and the ``IRQ_ENABLE`` bit-8 flop into the group's
-``cfg_clk`` chain. Only the touched nets are routed. The release 1.0
-database has no spare cells, so the ECO changes the base layers and cannot
-be metal-only.
-
-The ECO has a sign-off configuration of its own, with the group's limits
-and a frozen table that keeps the ports, pins, pin order, outline and
-placement of the release database. The frozen comparison leaves fillers out,
-so the fillers that the new cells replace need no exception. Its own targets
-are these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - limit
-   * - cells moved
-     - 0
-   * - cells removed
-     - 0
-   * - cells added
-     - 22, twice the planned 11
-   * - nets rerouted
-     - 64, twice the estimated 32
-
-The ECO plans 11 cells. They are the two scan flops, one input gate for each
-that copies its neighbour's (``status_err[7]`` and ``IRQ_ENABLE`` bit 7), an
-inverter for each flop's true output, one buffer on each of the two inputs
-that come from far away (the bridge's gated ``sync_req``, some 340 um west
-of ``status_err``, and write data bit 8, some 175 um east of
-``IRQ_ENABLE``), an AND-OR that adds bit 8 to the read data, and a NOR and
-an OR that add the exchange-end term to the input of ``irq`` ahead of its
-hold buffers. The estimate of 32 nets is the 11 new nets and the 21 nets of
-the release that gain or lose a pin.
+Release 1.1 made this change as ECO 1 on the routed group database of
+release 1.0, with the RTL and bench change as a patch applied to a copy.
+Revision B folds that patch into ``rtl/``, ``tb/`` and ``model/``, so the
+group's own flow lays the interrupt out with the rest of the group, and the
+ECO's patch, stage and sign-off configuration are retired. Releases 1.0 and
+1.1 are rebuilt from their commits, as the README gives.

@@ -8,11 +8,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # The layouts come from the flow's own targets, so a hand-off is never older than
-# the sources. The group's views come from ECO 1's layout, which mk/eco.mk builds on
-# the release 1.0 database.
-HANDOFF_GROUP := build/agu_group_eco1
-HANDOFF_GROUP_DB := $(HANDOFF_GROUP)/4_final.odb
-HANDOFF_RELEASE_DB := $(GROUP_BUILD)/13_final.odb
+# the sources.
+HANDOFF_GROUP := $(GROUP_BUILD)
+HANDOFF_GROUP_DB := $(HANDOFF_GROUP)/13_final.odb
 HANDOFF_TILE := $(TILE_BUILD)
 HANDOFF_TILE_VIEWS := $(GROUP_BUILD)/tile_views
 HANDOFF_FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF_GROUP)/flat_$(mode)_$(corner).log))
@@ -136,21 +134,14 @@ handoff_check = HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEWS=$(1) HANDOFF_FILES="$(HANDO
   HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
   sta -no_init -no_splash -exit scripts/check_handoff.tcl
 
-# The ECO keeps the release's outline, pins and blockages, so its LEF must equal the
-# one written the same way from the release 1.0 database.
-$(HANDOFF_WORK)/release/agu_group.lef: $(HANDOFF_RELEASE_DB) flow/group/abstract.tcl flow/group/settings.tcl \
-  flow/settings.tcl constraints/agu_group.sdc constraints/agu_group_func.sdc /opt/signoff/sdc.tcl \
-  $(HANDOFF_TILE_VIEWS)/agu_tile_SS.lib
-	rm -rf $(HANDOFF_WORK)/release
-	$(call handoff_timed,release_lef,ABSTRACT_MODE=func ABSTRACT_CORNER=SS ABSTRACT_DB=$(HANDOFF_RELEASE_DB) \
-	  ABSTRACT_TILE_LIB=$(HANDOFF_TILE_VIEWS)/agu_tile_SS.lib ABSTRACT_SDC=constraints/agu_group.sdc \
-	  ABSTRACT_OUT=$(HANDOFF_WORK)/release ABSTRACT_THREADS=$(HANDOFF_THREADS) \
-	  $(call place_and_route,flow/group/abstract.tcl))
+# No port, pin or outline of the group changes after release 1.1, so its LEF must
+# equal the one that release 1.1's hand-off wrote (run R19), by its SHA-256.
+HANDOFF_LEF_RELEASE_1_1 := 90b0a49393a967d13cbe446a3547ae2d0ae5604b76c6606d8a352f07c3fdb61e
 
-handoff-check: $(HANDOFF)/MANIFEST $(HANDOFF_WORK)/release/agu_group.lef
+handoff-check: $(HANDOFF)/MANIFEST
 	$(call handoff_check,$(HANDOFF))
-	cmp $(HANDOFF)/agu_group.lef $(HANDOFF_WORK)/release/agu_group.lef
-	@echo "handoff-check: the group's LEF equals release 1.0's"
+	echo "$(HANDOFF_LEF_RELEASE_1_1)  $(HANDOFF)/agu_group.lef" | sha256sum --check --strict
+	@echo "handoff-check: the group's LEF equals release 1.1's"
 
 # The check must refuse a model that has lost a port: copies of the views in which
 # each file of tests/cases/handoff_lost_ports.tsv names one port otherwise.

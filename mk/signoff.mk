@@ -3,7 +3,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: bench-tile bench-group bench-eco lock
+.PHONY: bench-tile bench-group lock
 
 lock:
 	signoff lock
@@ -18,18 +18,12 @@ bench-group:
 	signoff run signoff/agu_group.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	  --out $(SIGNOFF_OUT)/ci_group
 
-# The ECO's checks run on the patched copy, which the patch must still make.
-bench-eco: eco-src
-	signoff run signoff/agu_group_eco1.toml --only lock,design,bench -j $(SIGNOFF_THREADS) \
-	  --out $(SIGNOFF_OUT)/ci_eco
-
 # CI
 # The function checks of both levels, the tile through placement with its
-# floorplan check and equivalence, the early constraint checks, the block
-# target script on its bad cases, and the ECO's patch with its lock, design and
-# bench checks.
+# floorplan check and equivalence, the early constraint checks and the block
+# target script on its bad cases.
 CI_STEPS := bench-group group-early bench-tile tile-place tile-check tile-check-fails tile-equiv \
-  tile-equiv-place tile-early targets-fails eco-patch-check bench-eco
+  tile-equiv-place tile-early targets-fails
 CI_DONE := build/ci
 
 # The group's bench takes longest by far. It runs alone at normal priority, and the
@@ -79,18 +73,17 @@ ci-fails:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the command's whole run at each level,
-# the tile first, then the release 1.0 group and its ECO, then the project's own
-# scripts. A step that fails doesn't stop
-# the ones after it; the last line counts them.
+# the tile first, then the group, then the project's own scripts. A step that
+# fails doesn't stop the ones after it; the last line counts them.
 SIGNOFF_THREADS := 8
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from the whole runs, after a change that
 # moves the main figures; the file is then committed. Without it, the record check
 # compares each run with the committed file.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := signoff-tile signoff-group signoff-eco group-flat-timing eco-flat-timing targets eco-targets \
-  eco-paths scan-shift-tile scan-shift-group scan-shift-eco reset-x-tile reset-x-group reset-x-eco handoff
+SIGNOFF_STEPS := signoff-tile signoff-group group-flat-timing targets scan-shift-tile scan-shift-group \
+  reset-x-tile reset-x-group handoff
 
-.PHONY: signoff signoff-tile signoff-group signoff-eco
+.PHONY: signoff signoff-tile signoff-group
 
 signoff-tile: tile-final
 	signoff run signoff/agu_tile.toml -j $(SIGNOFF_THREADS)$(if $(SIGNOFF_RECORD), --record)
@@ -98,15 +91,12 @@ signoff-tile: tile-final
 signoff-group: group-final
 	signoff run signoff/agu_group.toml -j $(SIGNOFF_THREADS)$(if $(SIGNOFF_RECORD), --record)
 
-signoff-eco: eco-final
-	signoff run signoff/agu_group_eco1.toml -j $(SIGNOFF_THREADS)$(if $(SIGNOFF_RECORD), --record)
-
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for level in agu_tile agu_group agu_group_eco1; do \
+	for level in agu_tile agu_group; do \
 	  echo "$$level: SIGNOFF $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null || echo 'no verdict')"; \
 	done; \
@@ -115,22 +105,19 @@ signoff:
 	[ $$count -eq 0 ]
 
 # RELEASE
-# The command's release bars at the tile, the release 1.0 group and its ECO, each in
-# a folder of its own, and then the whole sign-off, whose record check compares each
+# The command's release bars at the tile and the group, each in a folder of its
+# own, and then the whole sign-off, whose record check compares each
 # configuration with runs/signoff.csv.
 # The release runs come first, since what they alone ask for shows soonest there.
-RELEASE_STEPS := release-tile release-group release-eco signoff
+RELEASE_STEPS := release-tile release-group signoff
 
-.PHONY: release release-tile release-group release-eco
+.PHONY: release release-tile release-group
 
 release-tile: tile-final
 	signoff run signoff/agu_tile.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/release_agu_tile
 
 release-group: group-final
 	signoff run signoff/agu_group.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/release_agu_group
-
-release-eco: eco-final
-	signoff run signoff/agu_group_eco1.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/release_agu_group_eco1
 
 release:
 	@failed=""; \

@@ -17,24 +17,6 @@ agu_group,setup_slack_ns,0.042435
 agu_group,synth_cells,7695
 agu_group,timed_endpoints,26912
 agu_group,wire_length_um,616231
-agu_group_eco1,bench_cycles,16535
-agu_group_eco1,bench_elements_per_cycle,32
-agu_group_eco1,bench_exchange_end_ns,9645.5
-agu_group_eco1,bench_exchange_start_ns,9158.5
-agu_group_eco1,bench_ingress_to_bank_edges,8
-agu_group_eco1,cell_area_um2,2629.08
-agu_group_eco1,core_area_um2,229344
-agu_group_eco1,die_area_um2,230480
-agu_group_eco1,excepted_endpoints,12
-agu_group_eco1,exceptions,7
-agu_group_eco1,hold_slack_ns,0.006185
-agu_group_eco1,max_delays_ns,0.8
-agu_group_eco1,period_ns,1
-agu_group_eco1,power_mw,533.566
-agu_group_eco1,setup_slack_ns,0.042941
-agu_group_eco1,synth_cells,7702
-agu_group_eco1,timed_endpoints,26920
-agu_group_eco1,wire_length_um,616828
 agu_tile,bench_cycles,7872
 agu_tile,bench_elements_per_cycle,4
 agu_tile,cell_area_um2,4480.61
