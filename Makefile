@@ -14,3 +14,4 @@ include mk/scan.mk
 include mk/handoff.mk
 include mk/proof.mk
 include mk/bench.mk
+include mk/power.mk

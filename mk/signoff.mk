@@ -81,7 +81,7 @@ SIGNOFF_THREADS := 8
 # compares each run with the committed file.
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := signoff-tile signoff-group group-flat-timing targets scan-shift-tile scan-shift-group \
-  reset-x-tile reset-x-group handoff
+  reset-x-tile reset-x-group idle-power-tile idle-power-group handoff
 
 .PHONY: signoff signoff-tile signoff-group
 
@@ -127,3 +127,30 @@ release:
 	count=$$(echo $$failed | wc -w); \
 	echo "make release: $$(( $(words $(RELEASE_STEPS)) - count )) passed, $$count failed$${failed:+ ($$failed )}"; \
 	[ $$count -eq 0 ]
+
+# POWER BREAKDOWN
+# The power figures of each level's last whole run, by group and by SRAM kind.
+.PHONY: power-breakdown power-breakdown-fails
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/agu_tile --limits signoff/agu_tile.limits.toml
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/agu_group --limits signoff/agu_group.limits.toml
+
+# Copies of the tile's run: one whose instance table lost a column, and one
+# whose report has no power check. Each must fail, with its message.
+POWER_BAD := build/power_breakdown_bad
+
+power-breakdown-fails:
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/columns/power $(POWER_BAD)/unchecked/power
+	cp $(SIGNOFF_OUT)/agu_tile/report.json $(POWER_BAD)/columns/
+	sed '1s/leakage_w/leak_w/' $(SIGNOFF_OUT)/agu_tile/power/instances.tsv > $(POWER_BAD)/columns/power/instances.tsv
+	! python3 scripts/power_breakdown.py $(POWER_BAD)/columns --limits signoff/agu_tile.limits.toml \
+	  > $(POWER_BAD)/columns.log 2>&1
+	grep -q "columns .* expected" $(POWER_BAD)/columns.log
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); del d["checks"]["power"]; \
+	  json.dump(d, open(sys.argv[2], "w"))' $(SIGNOFF_OUT)/agu_tile/report.json $(POWER_BAD)/unchecked/report.json
+	cp $(SIGNOFF_OUT)/agu_tile/power/instances.tsv $(POWER_BAD)/unchecked/power/
+	! python3 scripts/power_breakdown.py $(POWER_BAD)/unchecked --limits signoff/agu_tile.limits.toml \
+	  > $(POWER_BAD)/unchecked.log 2>&1
+	grep -q "the power check did not pass" $(POWER_BAD)/unchecked.log
+	@echo "power-breakdown-fails: both bad copies fail, as they must"
