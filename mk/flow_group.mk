@@ -93,6 +93,9 @@ $(eval $(call group_stage,6_global,place_global,$(GROUP_BUILD)/5_grid.odb))
 $(eval $(call group_stage,7_stitch,scan_stitch,$(GROUP_BUILD)/6_global.odb))
 $(eval $(call group_stage,8_repair,repair,$(GROUP_BUILD)/7_stitch.odb))
 $(eval $(call group_stage,9_place,place_detail,$(GROUP_BUILD)/8_repair.odb))
+
+# The pins stage also reads the frozen pin table.
+$(GROUP_BUILD)/4_pins.sum: flow/group/pins.tsv
 $(eval $(call group_stage,10_cts,cts,$(GROUP_BUILD)/9_place.odb))
 $(eval $(call group_stage,11_grt,global_route,$(GROUP_BUILD)/10_cts.odb))
 $(eval $(call group_stage,12_route,route,$(GROUP_BUILD)/11_grt.odb))

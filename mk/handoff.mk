@@ -143,6 +143,18 @@ handoff-check: $(HANDOFF)/MANIFEST
 	echo "$(HANDOFF_LEF_RELEASE_1_1)  $(HANDOFF)/agu_group.lef" | sha256sum --check --strict
 	@echo "handoff-check: the group's LEF equals release 1.1's"
 
+# FROZEN PIN TABLE
+# flow/group/pins.tsv holds the group's signal pins as release 1.1 handed them
+# off. It was written from that release's LEF (run R19) by this target, which
+# only a change agreed with chip integration runs again: make group-pin-table
+# PIN_LEF=path/to/agu_group.lef PIN_SOURCE="release N's hand-off LEF (run RNN)".
+.PHONY: group-pin-table
+
+group-pin-table:
+	@test -n "$(PIN_LEF)" -a -n "$(PIN_SOURCE)" || { echo "group-pin-table: give PIN_LEF and PIN_SOURCE"; exit 1; }
+	python3 scripts/pin_table.py $(PIN_LEF) --source "$(PIN_SOURCE)" > flow/group/pins.tsv.new
+	mv flow/group/pins.tsv.new flow/group/pins.tsv
+
 # The check must refuse a model that has lost a port: copies of the views in which
 # each file of tests/cases/handoff_lost_ports.tsv names one port otherwise.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad

@@ -105,52 +105,13 @@ for {set chain 0} {$chain < $group_chains} {incr chain} {
 }
 
 # SCAN PORTS
-# Each scan port moves along the west edge to the level of the flop at its end of
-# the chain, onto the nearest track of its layer that keeps a track clear of the
-# pins beside it.
-proc pin_box {bterm} {
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-proc clear_of_others {name layer y0 y1} {
-  foreach bterm [$::block getBTerms] {
-    lassign [pin_box $bterm] other ox0 oy0 ox1 oy1
-    if {[$bterm getName] ne $name && $other eq $layer && $ox0 == 0 && $oy0 <= $y1 && $oy1 >= $y0} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set tech [[ord::get_db] getTech]
+# The scan ports keep the places of the frozen pin table (flow/group/pins.tsv), and
+# each chain runs from its first flop to its scan_in pin and from its last to its
+# scan_out pin.
 for {set chain 0} {$chain < $group_chains} {incr chain} {
-  set order [lindex $chains $chain]
-  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] inst [list [lindex $order 0] [lindex $order end]] {
-    lassign [pin_box [$block findBTerm $name]] layer x0 y0 x1 y1
-    set half [expr {($y1 - $y0) / 2}]
-    set pitch [[$tech findLayer $layer] getPitch]
-    set target [lindex [center $inst] 1]
-    set tracks [lmap y [[$block findTrackGrid [$tech findLayer $layer]] getGridY] {
-      list [expr {abs($y - $target)}] $y
-    }]
-    # The placer may still shift a pin off a strap, so each try is checked where it lands.
-    set placed 0
-    foreach y [lmap track [lsort -integer -index 0 $tracks] { lindex $track 1 }] {
-      if {![clear_of_others $name $layer [expr {$y - $half - $pitch}] [expr {$y + $half + $pitch}]]} {
-        continue
-      }
-      place_pin -pin_name $name -layer $layer -location [list 0 [expr {$y / double($dbu)}]] -force_to_die_boundary
-      lassign [pin_box [$block findBTerm $name]] layer x0 y0 x1 y1
-      if {[clear_of_others $name $layer [expr {$y0 - $pitch}] [expr {$y1 + $pitch}]]} {
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      error "no free track on $layer for $name"
-    }
-    puts [format "Scan port %s on %s at y %.3f um" $name $layer [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    puts [format "Scan port %s at y %.3f um" $name [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
 }
 
