@@ -12,9 +12,11 @@ resets, scan chains and supply as the chip sees them.
 The group's files come from the group's own routed layout. Release 1.1
 took them from the layout of ECO 1, the release 1.0 database with 11 cells
 added. Revision B has the exchange-end interrupt in the RTL, so the group
-flow lays it out with the rest. No pin, port or outline changes, and
-``make handoff-check`` compares the group's LEF with release 1.1's by its
-SHA-256. The Liberty models carry ``irq`` as before. In release 1.1 its
+flow lays it out with the rest. No pin, port or outline changes: the
+group's signal pins are placed from ``flow/group/pins.tsv``, which
+``make group-pin-table`` wrote from release 1.1's LEF, since the pin placer
+would otherwise move them with the netlist. ``make handoff-check`` compares
+the group's LEF with release 1.1's by its SHA-256. The Liberty models carry ``irq`` as before. In release 1.1 its
 exchange-end source was timed inside the group, from ``status_end`` in the
 bridge to the ``irq`` register, with +608.7 ps of setup at SS and +38.5 ps
 of hold at FF (R18). At the pin ``irq`` had +638.6 ps of setup slack

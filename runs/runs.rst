@@ -220,6 +220,26 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,629
+   * - R20
+     - both
+     - e73e89e
+     - ECO 1 folded, before any clock gate: make signoff from a clean checkout, SIGNOFF OPEN (power goals pending); the group's pins moved
+     - +66.9 (tile +64.5, flat +44.6)
+     - 0
+     - +4.3 (tile +9.1, flat +10.1)
+     - 0
+     - 0
+     - 2,588
+   * - R21
+     - both
+     - f84c37b
+     - baseline of revision B: R20 with the group's pins frozen at release 1.1's, make signoff from a clean checkout, SIGNOFF OPEN (power goals pending), LEF equal to release 1.1's
+     - +56.1 (tile +64.5, flat +49.6)
+     - 0
+     - +13.5 (tile +9.1, flat +10.1)
+     - 0
+     - 0
+     - 2,558
    * - CI trial
      - both
      - f864180
@@ -257,4 +277,7 @@ The CI set then grew to 12 steps with the ECO's patch and bench checks. A
 trial at 932a09d took 13 min 45 s beside other runs. One at 517b83b ran
 during R19 on a third of the cores (two steps at a time on two threads each,
 the group's bench on four) and took 21 min 9 s. Each ended with ``ci: 12
+passed, 0 failed``.
+The CI set fell back to 10 steps with the ECO retired. A trial at a59cd87,
+the fold, took 14 min 56 s beside other runs and ended with ``ci: 10
 passed, 0 failed``.

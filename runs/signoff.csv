@@ -4,19 +4,19 @@ agu_group,bench_elements_per_cycle,32
 agu_group,bench_exchange_end_ns,9645.5
 agu_group,bench_exchange_start_ns,9158.5
 agu_group,bench_ingress_to_bank_edges,8
-agu_group,cell_area_um2,2627.26
+agu_group,cell_area_um2,2558.43
 agu_group,core_area_um2,229344
 agu_group,die_area_um2,230480
 agu_group,excepted_endpoints,12
 agu_group,exceptions,7
-agu_group,hold_slack_ns,0.006493
+agu_group,hold_slack_ns,0.01355
 agu_group,max_delays_ns,0.8
 agu_group,period_ns,1
-agu_group,power_mw,533.562
-agu_group,setup_slack_ns,0.042435
-agu_group,synth_cells,7695
-agu_group,timed_endpoints,26912
-agu_group,wire_length_um,616231
+agu_group,power_mw,533.365
+agu_group,setup_slack_ns,0.056099
+agu_group,synth_cells,7702
+agu_group,timed_endpoints,26920
+agu_group,wire_length_um,598950
 agu_tile,bench_cycles,7872
 agu_tile,bench_elements_per_cycle,4
 agu_tile,cell_area_um2,4480.61

@@ -8,53 +8,85 @@ streams a cycle, binds each window tag to a receive context, walks the
 window's three-dimensional descriptor and writes four 64-bit elements a cycle
 into eight landing banks, which the tile core reads through a 128-bit port.
 Configuration is an AXI4-Lite register block at 500 MHz, whose `irq` output
-reports the tiles' errors and, since ECO 1, the end of an exchange.
+reports the tiles' errors and, since release 1.1, the end of an exchange.
 
-![agu_group with ECO 1, routed, with its eight tiles (runs R18 and R19)](doc/agu_group_eco1_final.png)
+![agu_group routed, with its eight tiles, the folded design before any clock gate (run R21)](doc/agu_group_final.png)
 
-## Release 1.1
+## Status: revision B under way
 
-Release 1.1 is ECO 1, the exchange-end interrupt, made on the routed group
-database of release 1.0. Bit 8 of `IRQ_ENABLE` enables `sync_req` onto
-`irq`, through a new `core_clk` register in the configuration bridge that
-loads only at falling edges of `cfg_clk` (`doc/interface.rst`, Exchange-end
-interrupt). The released RTL and bench stay as they are; the change is
-`eco/eco1.patch`, which make applies to a copy, and the ECO is a scripted
-stage (`flow/eco/`) that rebuilds the release 1.0 group with its own
-unchanged flow, places 11 new cells where fillers stood, moves no other cell
-and routes only the 28 touched nets. It has its own sign-off configuration,
-`signoff/agu_group_eco1.toml`, with the group's limits, a frozen table and
-its own targets. The release database has no spare cells, so the ECO
-changes the base layers and is not metal-only. The ECO's record is
-`runs/r18_eco1.rst`.
+Revision B recovers power by gating clocks, toward release 2.0. Its first
+step has landed: ECO 1, the exchange-end interrupt, is folded into `rtl/`,
+`tb/` and `model/` exactly as its patch had it (222d17a), and the ECO's
+patch, stage, sign-off configuration, make targets and CI steps are
+retired (41e84af). The bench is release 1.1's with ECO 1 in it, and it is
+locked for the power work. No clock gate is in the RTL yet.
 
-Release 1.1 is commit 8bc4434. Its release run, R19 (`runs/r19_release.rst`),
-was `make release` from a clean checkout with an empty build folder and
-home. It passed at all three configurations, first under the sign-off
-command's release bars and then in `make signoff`, whose record checks
-found every recorded figure equal:
+The folded design was then laid out by the release flow from a clean
+checkout and signed off whole (`make signoff`, run R21 at f84c37b,
+`runs/r21_baseline.rst`). The group's signal pins are now placed from a
+table written from release 1.1's hand-off LEF, since a first run (R20)
+showed the pin placer moving 709 of them with the folded netlist; the
+group's LEF is again byte-equal to release 1.1's. Every check passed at
+both levels but the power goals, which stand pending, so the head is not
+signed off:
 
 ```
-SIGNOFF PASS agu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS agu_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-SIGNOFF PASS agu_group_eco1: 31 passed; not applicable: antenna, rebuilt, faults
-make signoff: 15 passed, 0 failed
-make release: 4 passed, 0 failed
+SIGNOFF OPEN agu_tile (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN agu_group (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+make signoff: 11 passed, 0 failed
+handoff-check: the group's LEF equals release 1.1's
 ```
 
-The commits after 8bc4434 add bad inputs for the ECO bench's reset checks
-and these records. They change no design, bench, flow or sign-off file.
+The group's `levels` check is open only because the tile's run is. The
+tile's layout is release 1.1's, file for file. The folded group has flat
+setup +49.6 ps at SS and hold +10.1 ps at FF, +56.1 ps and +13.5 ps on the
+tile's views, core_clk skew 70.2 ps at SS, and 7.71% of its own cell area in
+hold buffers (R21).
+
+The power goals are the specification's: 51.4 mW for the tile and
+426.8 mW for the group at the workload, about 20% under release 1.1. Both
+stand in `signoff/pending` with their figures until the gates are in. The
+project's own idle power script (`make idle-power-tile`,
+`make idle-power-group`) measures both clocks running after reset and
+configuration, with no arrival, read or AXI access, on the routed netlists
+at TT. Revision B aims at 40% under release 1.1's idle power on the same
+script.
+
+| power, mW (R21, no gate yet) | tile | group | goal |
+|---|---|---|---|
+| `power_mw` at the workload, TT | 64.83 | 533.37 | tile 51.4, group 426.8 |
+| clock network | 2.70 | 2.83 own | |
+| sequential | 6.40 | 5.32 own | |
+| combinational | 2.65 | 6.55 own | |
+| macro: SRAMs at the tile, tiles at the group | 53.08 | 518.66 | |
+| of it SRAM clock energy (11 macros x 2.69) | 29.71 | | |
+| leakage | 1.44 | 0.006 own | |
+| idle power, project's script, TT | 39.25 | 320.24 | group 192.2 (40% under release 1.1's 320.40) |
+
+The kit's SRAM views charge 1.345 pJ at every clock edge whatever `ce_in`
+does, so the SRAM figures are estimates and likely an upper bound on what
+gating would save with a compiled macro.
+
+## Releases
+
+The landed repository carries no tags, so each release is named by its
+commit. To rebuild one, check out its commit into a clean folder and run
+`make release` there with an empty `build/` and home: it builds every
+level from RTL to GDS and runs the sign-off command's release bars and then
+`make signoff` with the records compared. At 8bc4434 that builds release
+1.0's group and then ECO 1 on its routed database, as R19 did.
 
 | release | commit | what | run |
 |---|---|---|---|
 | 1.0 | 53e2efe | both levels from RTL, signed off | R17 |
 | 1.1 | 8bc4434 | ECO 1 on release 1.0's group database, signed off | R19 |
 
-Each figure names its run, and `runs/runs.rst` gives the commit. R19
-rebuilt R17's tile and R18's ECO layout from release 1.1, and its record
-checks and scripts gave the same figures. The group rows are those of the
-ECO's layout. The release 1.0 group's own figures stand in R16, R17 and
-R19, since the ECO leaves them as they were.
+## Release 1.1 against its targets
+
+These are release 1.1's figures, from its release run R19 (`make release`
+on a clean checkout of 8bc4434, `runs/r19_release.rst`), which gave SIGNOFF
+PASS for the tile, the release 1.0 group and ECO 1. The group rows are
+those of the ECO's layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -83,36 +115,37 @@ R19, since the ECO leaves them as they were.
 What stays open: the known weaknesses, each with its cause, found by the
 checks or by reading them.
 
-- ECO 1 needed the base layers: the release 1.0 database has no spare
-  cells, so each of the 11 cells took the place of fillers (69 removed, 12
-  new) and the ECO is not metal-only. A later ECO would need the same, or
-  spares placed in a new release.
-- One bad copy of the ECO bench is not caught, a listed miss:
-  `eco1_irq_fall_late.sed` keeps the exchange end one cycle longer after
+- The power goals are missed at both levels until the clock gates are in
+  (`signoff/pending`, R21).
+- The tile's pins are not frozen as the group's are. Its layout is still
+  release 1.1's, so its LEF is too, but a tile netlist that changes would
+  have its pins placed afresh.
+- The idle power script prices four-state simulation, in which registers
+  without a reset stay unknown (about a quarter of the tile's nets through
+  the window); those nets count as not switching.
+- Release 1.1's ECO needed the base layers: the release 1.0 database has no
+  spare cells, so each of the 11 cells took the place of fillers and the
+  ECO is not metal-only. Revision B places no spare cells either.
+- One bad copy of the group bench is not caught, a listed miss:
+  `end_irq_fall_late.sed` keeps the exchange end one cycle longer after
   `sync_req` falls, which shows only when `sync_req` falls at a rising edge
   of `cfg_clk_out` with the bridge's reset stage high. An arm reaches the
   core half at one phase only, so `sync_req` falls at a falling edge, and a
   core reset clears the term through the reset stage; no run reaches the
-  case (`mk/eco_bench.mk`). The fall after an arm is therefore measured at
+  case (`mk/bench.mk`). The fall after an arm is therefore measured at
   one phase, and the other phase only at core resets.
-- A second bad copy of the ECO bench is not caught, a listed miss:
-  `eco1_cfg_reset_pulses_sync.sed` lowers `sync_req` only while a cfg reset
+- A second bad copy of the group bench is not caught, a listed miss:
+  `end_cfg_reset_pulses_sync.sed` lowers `sync_req` only while a cfg reset
   lasts. The check that `sync_req` stays high through a cfg reset samples it
   after the reset and the first read that follows, and so passes the copy.
   A copy that keeps `sync_req` low after the reset fails the check, as do
   copies that delay the first access after a cfg reset or a core reset
-  (`mk/eco_bench.mk`). The bench times the tiles' error term on `irq`
+  (`mk/bench.mk`). The bench is locked for revision B, so both misses stay
+  until a later bench change. The bench times the tiles' error term on `irq`
   loosely (8 to 12 cycles) as before, and the reference model takes no
   `stat_err` from the pins.
-- Flat setup at SS fell from +30.8 to +29.7 ps with the ECO, at
-  `xin_tag[3]`, which the ECO does not touch. Its budget counts from the
-  group's mean arrival, which moved by 0.1 ps; the other 1.0 ps is not
-  traced (R18).
-- The ECO's hold stage would name any buffer it adds `eco1_hold_*`, which
-  the block target script, counting hold buffers by names that begin with
-  `hold`, would miss. R18 needed none.
-- The group's own run reads hold at FF as +6.2 ps with ECO 1 (R18; +6.5 ps
-  in R16 and R12's +10.4 ps), at the
+- Release 1.1's group run read hold at FF as +6.2 ps (R18; +6.5 ps in R16
+  and R12's +10.4 ps), at the
   read-port input `rd2_req_addr[0]`, which runs through one input buffer
   into tile 2 and is timed against the tile's model and the port's budget
   (min 0, counted from a reference register's clock pin). The cause is the
@@ -123,8 +156,8 @@ checks or by reading them.
   group-hold-corners`, on R16's database). The other 3.1 ps down to the
   sign-off figure have not been traced. The same offset flatters the
   flow's view of every input whose budget counts from a reference register.
-  Repairing input hold in a fast-only session would be tried next. Flat
-  timing has no hold under +10.1 ps.
+  Revision B repairs input hold in a fast-only session. Flat timing has no
+  hold under +10.1 ps.
 - Two mutants survive, above the bars: the tile's 25 and the group's 105.
   Each is proven unobservable at its level's ports (`make
   proof-staging-free`, `make proof-desc-read`, run R13), the first under
@@ -175,17 +208,14 @@ command's lock, design, bench, coverage and mutant checks at both levels, the
 tile's flow through placement with its floorplan and scan check, equivalence
 of the tile's netlists with the RTL, the early constraint checks of both
 levels (the group's after its placement, which needs the routed tile's
-views), the block target script on its bad cases, a check that
-`eco/eco1.patch` applies to the locked `rtl/`, `tb/` and `model/` with no
-offset or fuzz, and the ECO configuration's lock, design and bench checks on
-the patched copy. The group's bench checks take longest, so they run alone on eight threads at normal priority,
+views) and the block target script on its bad cases. The group's bench
+checks take longest, so they run alone on eight threads at normal priority,
 while the other steps run three at a time on four threads each at a lower
 priority. A step that fails doesn't stop the others. The last line counts
 the steps that passed and names those that failed, and `make ci-fails`
-shows it naming one. A trial of 932a09d (`.ci/run` on a clean clone, empty
-home) ended `ci: 12 passed, 0 failed` in 13 min 45 s, beside other runs. A
-trial of 517b83b (`make ci` on a clean clone, empty home) ended the same
-way in 21 min 9 s, on a third of the cores during R19.
+shows it naming one. A trial of a59cd87, the fold with the ECO retired
+(`.ci/run` on a clean clone, empty home), ended `ci: 10 passed, 0 failed`
+in 14 min 56 s, beside other runs.
 
 | target | what it does |
 |---|---|
@@ -197,17 +227,15 @@ way in 21 min 9 s, on a third of the cores during R19.
 | `make targets` | the block targets that the sign-off command leaves to the project |
 | `make scan-shift-tile`, `make scan-shift-group` | shift through every scan chain of the routed netlists |
 | `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset |
-| `make handoff` | GDS, LEF, Liberty models by mode and corner, netlists, SPEF, SDC and insertion tables in `build/handoff`, the group's from the ECO's layout (`doc/handoff.rst`); `make handoff-check` loads them and compares the group's LEF with release 1.0's, `make handoff-check-fails` shows it fail |
+| `make idle-power-tile`, `make idle-power-group` | idle power at TT on the routed netlists: reset, configuration, then 200 cycles with no arrival, read or AXI access, simulated for the activity; `make idle-power-fails` shows the script fail on a missing dump and on a stopped clock |
+| `make power-breakdown` | each level's sign-off power by group and by SRAM kind, from its last whole run; `make power-breakdown-fails` shows it fail |
+| `make handoff` | GDS, LEF, Liberty models by mode and corner, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`); `make handoff-check` loads them and compares the group's LEF with release 1.1's by its SHA-256, `make handoff-check-fails` shows it fail |
 | `make handoff-insertion-doc RUN=R16` | writes `doc/insertion.rst` from the hand-off's insertion tables |
 | `make bench-latency-fails`, `make bench-walk-fails`, `make bench-walk-cases-fails` | the benches' latency and walk checks on copies of the RTL or bench with one stage more, a late walk update or no directed walk window, each of which must fail (simulator; not in CI) |
-| `make eco-src`, `make eco-patch-check` | the patched copy of `rtl/`, `tb/` and `model/` under `build/agu_group_eco1/src`, and the check that the patch applies to the locked files exactly |
-| `make eco-final` | ECO 1 on the routed release 1.0 group: the patched copy synthesized as the reference, then the edit, route, hold and final stages, the GDS and the picture |
-| `make eco-paths` | the worst path through each new cell and into each ECO endpoint, setup at SS and hold at FF, a session each |
-| `make eco-flat-timing`, `make eco-targets`, `make scan-shift-eco`, `make reset-x-eco` | flat timing, the block targets, scan shift and the four-state runs on the ECO's layout and netlist |
-| `make eco-bench-fails` | the ECO bench's checks in 20 runs on bad copies of the patched RTL or bench, each of which must fail (simulator; not in CI); the two listed misses stand as targets of their own outside it |
-| `make signoff` | every level from a clean checkout to GDS, ECO 1 included, the sign-off command whole for the tile, the release 1.0 group and the ECO, and the scripts above on both groups; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make bench-end-fails` | the group bench's checks of the exchange-end interrupt in 18 runs on bad copies of the RTL or bench, each of which must fail (simulator; not in CI); the two listed misses stand as targets of their own outside it |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command whole for the tile and the group, and the scripts above; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make group-hold-corners` | hold from the routed group's input ports at FF, read with the fast corner alone and with both corners in one session |
-| `make release` | the sign-off command's release bars for the tile, the release 1.0 group and the ECO (`--release`, nothing may stand open), each in its own folder under `build/signoff`, and then `make signoff` without `SIGNOFF_RECORD` |
+| `make release` | the sign-off command's release bars for the tile and the group (`--release`, nothing may stand open), each in its own folder under `build/signoff`, and then `make signoff` without `SIGNOFF_RECORD` |
 | `make proof-desc-read` | the proof that the group's surviving mutant 105 changes no output of the group, with two tasks that must fail (needs SymbiYosys and Yices; not in CI) |
 | `make proof-staging-free` | the proof that a staging slot is never freed while a write is pending, which makes the tile's surviving mutant 25 equivalent (needs SymbiYosys and Yices; not in CI); `make proof-staging-free-fails` shows it fail without the tile's lane order |
 | `make model` | the Murphi models of the sequencer and its pipeline (needs Debian's `rumur`; not in CI) |
@@ -229,5 +257,5 @@ in `tools/README.rst`. `build/` is a scratch folder and is never committed.
 - `doc/integration.rst`: the notes for chip integration.
 - `doc/insertion.rst`: clock insertion per tile and per SRAM, generated.
 - `runs/`: the run table and a record of each run that decided something;
-  `runs/r18_eco1.rst` covers ECO 1.
-- `eco/eco1.patch`: ECO 1's change to the released RTL, bench and model.
+  `runs/r18_eco1.rst` covers ECO 1, and `runs/r20_fold_baseline.rst` and
+  `runs/r21_baseline.rst` the folded design before any gate.
