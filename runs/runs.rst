@@ -279,5 +279,6 @@ during R19 on a third of the cores (two steps at a time on two threads each,
 the group's bench on four) and took 21 min 9 s. Each ended with ``ci: 12
 passed, 0 failed``.
 The CI set fell back to 10 steps with the ECO retired. A trial at a59cd87,
-the fold, took 14 min 56 s beside other runs and ended with ``ci: 10
-passed, 0 failed``.
+the fold, took 14 min 56 s beside other runs, and one at 572ab9b, with the
+group's pins frozen and R21's records, took 14 min 50 s beside other runs.
+Each ended with ``ci: 10 passed, 0 failed``.

@@ -213,9 +213,10 @@ checks take longest, so they run alone on eight threads at normal priority,
 while the other steps run three at a time on four threads each at a lower
 priority. A step that fails doesn't stop the others. The last line counts
 the steps that passed and names those that failed, and `make ci-fails`
-shows it naming one. A trial of a59cd87, the fold with the ECO retired
-(`.ci/run` on a clean clone, empty home), ended `ci: 10 passed, 0 failed`
-in 14 min 56 s, beside other runs.
+shows it naming one. Trials of a59cd87, the fold with the ECO retired, and
+of 572ab9b, with the group's pins frozen (`.ci/run` on a clean clone, empty
+home), each ended `ci: 10 passed, 0 failed`, in 14 min 56 s and 14 min 50 s
+beside other runs.
 
 | target | what it does |
 |---|---|
