@@ -623,3 +623,21 @@ In shift mode ``scan_mode`` and ``scan_en`` are high and ``core_clk`` runs at
 chains (three on ``core_clk``, one on ``cfg_clk``) and each tile six. No
 chain crosses the tile boundary or mixes clocks. The divider and the reset
 synchronizers are not on a chain.
+
+Clock gates
+-----------
+
+From release 2.0 the SRAMs and most registers that hold still take their
+clock through a gate (the plan, Clock gates). Nothing seen at the ports or
+in the registers changes, including where a gate might be expected to show:
+
+- A reset of either domain alone clears every register that this note says
+  it clears, also one that no access reaches in the reset. A cfg reset thus
+  clears ``IRQ_ENABLE`` bit 8 while the AXI ready signals are held low, and
+  a core reset clears the window map and the descriptor valid bits.
+- The landing and descriptor memories keep their contents through a reset
+  of either domain, as before.
+- In the first cycle after a reset ends, a transfer is taken as in any other
+  cycle.
+- In shift mode ``scan_en`` opens every gate, so every chain shifts as
+  before.

@@ -176,6 +176,193 @@ inside the 50 ps that port registers may lie from it. The flat timing
 script lists the offset and the E2 to E3 slacks of every tile in both
 orientations.
 
+Clock gates
+-----------
+
+From release 2.0 the SRAMs and the register groups that hold still for most
+cycles take their clock through a gate. Every gate is the wrapper
+``agu_clock_gate``, which holds the kit's integrated clock gate
+(``ICGx1_ASAP7_75t_R``). Its latch is transparent while the clock is low, and
+the gate passes the next high phase when the latched enable or the test pin
+is high. The test pin is ``scan_en`` at every gate, so no port is added.
+
+Each of the eleven SRAMs of a tile has its own gate in its wrapper, enabled
+by the signal that drives its ``ce_in``. The macro still sees ``ce_in``, so
+a gate that opened too often would not show at the ports. Each SRAM wrapper
+therefore asserts that its clock rises only at an access or with
+``scan_en`` high.
+
+A register gate serves a group of at least eight flops that load under one
+enable. The gated registers keep their own load conditions, and a gate only
+removes edges at which its registers would have held. Every register resets
+synchronously, so each register gate's enable is its load ORed with the
+synchronized reset of its domain (``core_rst_n`` in the tile, the bridge's
+reset stage in its core half, ``cfg_rst_n`` through its synchronizer and the
+release stretch in the cfg domain). Where the load itself comes late in the
+cycle, from SRAM read data or a long decision, the gate takes a wider enable
+from registers loaded a cycle earlier, and the load condition inside still
+decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - registers
+     - gates
+     - flops each
+     - enable, ORed with the reset
+   * - ``agu_context_walk``
+     - descriptor fields (base, size, counts, strides)
+     - 4, one a context
+     - 76
+     - a descriptor read for this context arrives (registered at the bind)
+   * - ``agu_sequencer``
+     - window entry and tag of a context
+     - 4, one a context
+     - 20
+     - bind to this context
+   * - ``agu_sequencer``
+     - descriptor read in flight
+     - 1
+     - 24
+     - bind
+   * - ``agu_window_map``
+     - tags and arm order
+     - 1
+     - 162
+     - accepted arm
+   * - ``agu_window_map``
+     - context of each entry
+     - 1
+     - 24
+     - bind
+   * - ``agu_window_map``
+     - arm decision
+     - 1
+     - 13
+     - an arm is waiting
+   * - ``agu_staging``
+     - side table
+     - 1
+     - 512
+     - staging write, replay, or a staged window gone
+   * - ``agu_staging``
+     - staged window entries
+     - 1
+     - 24
+     - a lane sent to staging
+   * - ``agu_desc_table``
+     - pending access
+     - 1
+     - 42
+     - configuration access
+   * - ``agu_desc_table``
+     - holding register
+     - 1
+     - 96
+     - write of word 0, 1 or 2
+   * - ``agu_desc_table``
+     - slot valid bits
+     - 1
+     - 128
+     - write of word 3
+   * - ``agu_desc_table``
+     - read data
+     - 1
+     - 32
+     - access started
+   * - ``agu_tile_regs``
+     - response data and error
+     - 1
+     - 33
+     - request pending or in progress
+   * - ``agu_tile_regs``
+     - ``ERROR_TAG`` tag
+     - 1
+     - 8
+     - tag taken
+   * - ``agu_landing``
+     - response hold entry
+     - 1
+     - 128
+     - response that meets a full skid buffer
+   * - ``agu_axi_slave``
+     - request capture
+     - 1
+     - 48
+     - AW and W, or AR, valid while idle
+   * - ``agu_axi_slave``
+     - read data and response
+     - 1
+     - 34
+     - read answered
+   * - ``agu_axi_slave``
+     - ``IRQ_ENABLE``
+     - 1
+     - 9
+     - ``IRQ_ENABLE`` written
+   * - ``agu_bridge_cfg``
+     - request to the core half
+     - 1
+     - 47
+     - access forwarded
+   * - ``agu_bridge_core``
+     - tile request
+     - 1
+     - 43
+     - tile access taken
+   * - ``agu_bridge_core``
+     - answer
+     - 1
+     - 33
+     - access taken, or waiting for a tile
+
+A tile thus has 11 SRAM gates and 21 register gates over 1,610 flops, and
+the group has 6 gates of its own over 214 flops. The wider enables are those
+of the descriptor fields, the staged window entries, the arm decision, the
+tile's response and the bridge's answer. These stay on the free clock:
+
+- Port registers: the group's ingress port and the tile's ingress register,
+  because ``xin_valid`` arrives late, both read-port skid buffers and the
+  tile's configuration request register, whose loads follow their pins in
+  the same cycle.
+- Datapath registers that load in every cycle of an exchange: the stations,
+  stream select, context match, the walk state and the address stage.
+- The bridge's registers toward the cfg half. They load at every other core
+  edge and must not change at a rising edge of ``cfg_clk``, in reset
+  included, so their enable cannot take the reset term.
+- The staging replay candidate, whose load is high in every idle cycle, and
+  groups below eight flops.
+
+Reset. The reset term opens every register gate from the first low phase of
+the clock in reset, so the gated registers take their reset values as
+before, also in a reset of one domain alone. In four-state simulation the
+latch is known after that low phase. The SRAM gates have no reset term. Once
+the registers that drive ``ce_in`` are reset it is low, so the SRAMs take no
+edge in reset and keep their contents.
+
+Shift. ``scan_en`` high opens every gate, so every flop and SRAM takes every
+edge and the chains shift as in release 1.x. The gates' test pins are
+endpoints of ``scan_en`` and are timed with it.
+
+Switching modes. The latch follows ``scan_en`` only while the clock is low,
+so a change of ``scan_en`` takes effect at the next rising edge, never
+inside a high phase. At the first edge after ``scan_en`` falls, each gate
+passes the edge only if its enable, formed from the state shifted in, is
+high.
+
+First cycle after a reset. The reset term is the same synchronized reset
+that the registers sample. At the edge where the registers first see it
+released, the latch already holds the load alone, so a gate then opens only
+for a load. Every load is in its gate's enable, so a transfer in the first
+cycle after a reset is taken as in any other cycle.
+
+The enables are formed from registers and a few gates, except the AXI
+capture, which follows the AXI pins and has 1,000 ps of the 2,000 ps
+``cfg_clk`` cycle. A gate's clock pin leads its registers, so its enable has
+that much less time. The tightest gating checks are taken from the netlist
+at the first placement.
+
 Floorplan
 ---------
 
