@@ -1,6 +1,7 @@
 {
   "top": "agu_tile",
   "files": [
+    "rtl/agu_clock_gate.sv",
     "rtl/agu_sram_256x64.sv",
     "rtl/agu_sram_128x64.sv",
     "rtl/agu_sram_64x256.sv",

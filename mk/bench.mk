@@ -8,6 +8,7 @@ BENCH_BUILD    := build/bench
 BENCH_TIMEOUT  := 300
 BENCH_MEMORIES := sim/fakeram_256x64.sv sim/fakeram7_128x64.sv sim/fakeram7_64x256.sv
 BENCH_CELLS    := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+BENCH_GATES    := sim/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: bench-latency-fails bench-walk-fails bench-walk-cases-fails
 
@@ -25,7 +26,7 @@ bench_change = sed -i -f $(2) $(1)/$(3) && ! cmp -s $(3) $(1)/$(3)
 
 # $(call bench_run,folder,design,top,plusargs): the log is the folder's bench.log.
 # A time-out or a crash leaves neither the message nor the verdict, so the target fails.
-bench_run = timeout $(BENCH_TIMEOUT) $(call simulate_bench,$(3),$(BENCH_CELLS) $(BENCH_MEMORIES) \
+bench_run = timeout $(BENCH_TIMEOUT) $(call simulate_bench,$(3),$(BENCH_CELLS) $(BENCH_GATES) $(BENCH_MEMORIES) \
   $(call bench_sources,$(2),$(1)),$(4) +period_ns=1) > $(1)/bench.log 2>&1; \
   echo "$(1): exit $$?"; grep -E '^(ERROR|FIGURE ingress|ingress to bank)' $(1)/bench.log | head -5; tail -1 $(1)/bench.log
 
