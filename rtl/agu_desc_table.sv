@@ -2,6 +2,7 @@
 module agu_desc_table (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // BIND READ
   input  logic         bind_req,
@@ -107,21 +108,23 @@ module agu_desc_table (
   assign hi_ce     = bind_req | (pending_q & hi_needed);
 
   agu_sram_128x64 u_desc_lo (
-    .clk   (core_clk),
-    .ce    (lo_ce),
-    .we    (commit),
-    .addr  (desc_addr),
-    .wdata ({hold_q[1], hold_q[0]}),
-    .rdata (lo_rdata)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (lo_ce),
+    .we      (commit),
+    .addr    (desc_addr),
+    .wdata   ({hold_q[1], hold_q[0]}),
+    .rdata   (lo_rdata)
   );
 
   agu_sram_128x64 u_desc_hi (
-    .clk   (core_clk),
-    .ce    (hi_ce),
-    .we    (commit),
-    .addr  (desc_addr),
-    .wdata ({pending_wdata_q, hold_q[2]}),
-    .rdata (hi_rdata)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (hi_ce),
+    .we      (commit),
+    .addr    (desc_addr),
+    .wdata   ({pending_wdata_q, hold_q[2]}),
+    .rdata   (hi_rdata)
   );
 
   // READ TRACKING

@@ -2,6 +2,7 @@
 module agu_landing (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   // CROSSBAR WRITE PORT
   input  logic [7:0]       wr_en,
@@ -103,75 +104,83 @@ module agu_landing (
 
   // BANKS
   agu_sram_256x64 u_bank0 (
-    .clk   (core_clk),
-    .ce    (bank_ce[0]),
-    .we    (wr_en[0]),
-    .addr  (bank_addr[0]),
-    .wdata (wr_data[0]),
-    .rdata (bank_rdata[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (wr_en[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (wr_data[0]),
+    .rdata   (bank_rdata[0])
   );
 
   agu_sram_256x64 u_bank1 (
-    .clk   (core_clk),
-    .ce    (bank_ce[1]),
-    .we    (wr_en[1]),
-    .addr  (bank_addr[1]),
-    .wdata (wr_data[1]),
-    .rdata (bank_rdata[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (wr_en[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (wr_data[1]),
+    .rdata   (bank_rdata[1])
   );
 
   agu_sram_256x64 u_bank2 (
-    .clk   (core_clk),
-    .ce    (bank_ce[2]),
-    .we    (wr_en[2]),
-    .addr  (bank_addr[2]),
-    .wdata (wr_data[2]),
-    .rdata (bank_rdata[2])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2]),
+    .we      (wr_en[2]),
+    .addr    (bank_addr[2]),
+    .wdata   (wr_data[2]),
+    .rdata   (bank_rdata[2])
   );
 
   agu_sram_256x64 u_bank3 (
-    .clk   (core_clk),
-    .ce    (bank_ce[3]),
-    .we    (wr_en[3]),
-    .addr  (bank_addr[3]),
-    .wdata (wr_data[3]),
-    .rdata (bank_rdata[3])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[3]),
+    .we      (wr_en[3]),
+    .addr    (bank_addr[3]),
+    .wdata   (wr_data[3]),
+    .rdata   (bank_rdata[3])
   );
 
   agu_sram_256x64 u_bank4 (
-    .clk   (core_clk),
-    .ce    (bank_ce[4]),
-    .we    (wr_en[4]),
-    .addr  (bank_addr[4]),
-    .wdata (wr_data[4]),
-    .rdata (bank_rdata[4])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[4]),
+    .we      (wr_en[4]),
+    .addr    (bank_addr[4]),
+    .wdata   (wr_data[4]),
+    .rdata   (bank_rdata[4])
   );
 
   agu_sram_256x64 u_bank5 (
-    .clk   (core_clk),
-    .ce    (bank_ce[5]),
-    .we    (wr_en[5]),
-    .addr  (bank_addr[5]),
-    .wdata (wr_data[5]),
-    .rdata (bank_rdata[5])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[5]),
+    .we      (wr_en[5]),
+    .addr    (bank_addr[5]),
+    .wdata   (wr_data[5]),
+    .rdata   (bank_rdata[5])
   );
 
   agu_sram_256x64 u_bank6 (
-    .clk   (core_clk),
-    .ce    (bank_ce[6]),
-    .we    (wr_en[6]),
-    .addr  (bank_addr[6]),
-    .wdata (wr_data[6]),
-    .rdata (bank_rdata[6])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[6]),
+    .we      (wr_en[6]),
+    .addr    (bank_addr[6]),
+    .wdata   (wr_data[6]),
+    .rdata   (bank_rdata[6])
   );
 
   agu_sram_256x64 u_bank7 (
-    .clk   (core_clk),
-    .ce    (bank_ce[7]),
-    .we    (wr_en[7]),
-    .addr  (bank_addr[7]),
-    .wdata (wr_data[7]),
-    .rdata (bank_rdata[7])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[7]),
+    .we      (wr_en[7]),
+    .addr    (bank_addr[7]),
+    .wdata   (wr_data[7]),
+    .rdata   (bank_rdata[7])
   );
 
   // READ IN FLIGHT

@@ -1,6 +1,7 @@
 // Single-port SRAM of 64 rows by 256 bits for staged lanes.
 module agu_sram_64x256 (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          ce,
   input  logic          we,
   input  logic [5:0]    addr,
@@ -8,13 +9,28 @@ module agu_sram_64x256 (
   output logic [255:0]  rdata
 );
 
+  logic sram_clk;
+
+  // CLOCK GATE
+  agu_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk)
+  );
+
   fakeram7_64x256 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (ce)
   );
+
+  // CHECKS
+  // The macro ignores an edge without ce, so a gate left open would not show
+  // at the ports. Its clock may rise only at an access or in shift.
+  clock_on_access: assert property (@(posedge sram_clk) (ce | scan_en) !== 1'b0);
 
 endmodule

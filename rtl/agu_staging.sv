@@ -5,6 +5,7 @@ module agu_staging #(
 ) (
   input  logic                                     core_clk,
   input  logic                                     core_rst_n,
+  input  logic                                     scan_en,
 
   // CONTEXT MATCH
   input  logic [3:0]                               lane_valid,       // lanes at context match
@@ -541,12 +542,13 @@ module agu_staging #(
   assign ram_addr = write_q ? write_row_q : candidate_index_q;
 
   agu_sram_64x256 u_stage (
-    .clk   (core_clk),
-    .ce    (ram_ce),
-    .we    (write_q),
-    .addr  (ram_addr),
-    .wdata (stage_data),
-    .rdata (ram_rdata)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (write_q),
+    .addr    (ram_addr),
+    .wdata   (stage_data),
+    .rdata   (ram_rdata)
   );
 
   assign replay_data = ram_rdata;

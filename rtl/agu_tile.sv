@@ -261,6 +261,7 @@ module agu_tile #(
   ) u_staging (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (lane_valid),
     .stage_valid    (stage_valid),
     .stage_entry    (stage_entry),
@@ -379,6 +380,7 @@ module agu_tile #(
   agu_landing u_landing (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .wr_en        (wr_en),
     .wr_row       (wr_row),
     .wr_data      (wr_data),
@@ -403,6 +405,7 @@ module agu_tile #(
   agu_desc_table u_desc (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .bind_req       (bind_req),
     .bind_slot      (bind_slot),
     .bind_rsp_valid (bind_rsp_valid),
@@ -477,10 +480,10 @@ module agu_tile #(
   );
 
   // SCAN
-  // Chains are stitched after synthesis.
+  // Chains are stitched after synthesis. scan_en also opens every clock gate.
   logic unused_scan;
 
   assign scan_out    = 6'b0;
-  assign unused_scan = ^{scan_en, scan_in};
+  assign unused_scan = ^scan_in;
 
 endmodule
