@@ -257,15 +257,10 @@ decides.
      - 42
      - configuration access
    * - ``agu_desc_table``
-     - holding register
+     - holding register and slot valid bits
      - 1
-     - 96
-     - write of word 0, 1 or 2
-   * - ``agu_desc_table``
-     - slot valid bits
-     - 1
-     - 128
-     - write of word 3
+     - 224
+     - descriptor write
    * - ``agu_desc_table``
      - read data
      - 1
@@ -317,7 +312,7 @@ decides.
      - 33
      - access taken, or waiting for a tile
 
-A tile thus has 11 SRAM gates and 21 register gates over 1,610 flops, and
+A tile thus has 11 SRAM gates and 20 register gates over 1,610 flops, and
 the group has 6 gates of its own over 214 flops. The wider enables are those
 of the descriptor fields, the staged window entries, the arm decision, the
 tile's response and the bridge's answer. These stay on the free clock:

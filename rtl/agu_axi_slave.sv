@@ -2,6 +2,7 @@
 module agu_axi_slave (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        scan_en,
 
   // AXI4-LITE
   input  logic        axi_awvalid,
@@ -64,6 +65,9 @@ module agu_axi_slave (
   logic        refuse;
   logic        local_access;
   logic        answer;
+  logic        capture;
+  logic        read_answer;
+  logic        mask_write;
   logic [31:0] answer_rdata;
   logic [1:0]  answer_resp;
   logic        offset_unused;
@@ -150,7 +154,22 @@ module agu_axi_slave (
   end
 
   // CAPTURE
-  always_ff @(posedge cfg_clk) begin
+  // The AXI pins leave half of the cfg_clk cycle, so the capture gate can
+  // follow them directly.
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture = (state_q == IDLE) && ((axi_awvalid && axi_wvalid) || axi_arvalid);
+  assign capture_enable = capture || !cfg_rst_n;
+
+  agu_clock_gate u_capture_gate (
+    .clk       (cfg_clk),
+    .enable    (capture_enable),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (state_q == IDLE && axi_awvalid && axi_wvalid) begin
       write_q <= 1'b1;
       addr_q <= axi_awaddr[15:2];
@@ -168,15 +187,11 @@ module agu_axi_slave (
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
       axi_rvalid <= 1'b0;
-      axi_rresp <= OKAY;
-      axi_rdata <= '0;
     end else if (answer && write_q) begin
       axi_bvalid <= 1'b1;
       axi_bresp <= answer_resp;
     end else if (answer) begin
       axi_rvalid <= 1'b1;
-      axi_rresp <= answer_resp;
-      axi_rdata <= answer_rdata;
     end else begin
       if (axi_bready)
         axi_bvalid <= 1'b0;
@@ -185,11 +200,50 @@ module agu_axi_slave (
     end
   end
 
+  // READ DATA
+  logic read_enable;
+  logic read_clk;
+
+  assign read_answer = answer && !write_q;
+  assign read_enable = read_answer || !cfg_rst_n;
+
+  agu_clock_gate u_read_gate (
+    .clk       (cfg_clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!cfg_rst_n) begin
+      axi_rresp <= OKAY;
+      axi_rdata <= '0;
+    end else if (read_answer) begin
+      axi_rresp <= answer_resp;
+      axi_rdata <= answer_rdata;
+    end
+  end
+
   // IRQ_ENABLE
-  always_ff @(posedge cfg_clk) begin
+  // The gate must open in a cfg reset alone, in which no write can come, or
+  // bit 8 would survive it.
+  logic mask_enable;
+  logic mask_clk;
+
+  assign mask_write = (state_q == ACCEPT) && at_irq_enable && write_q && !refuse;
+  assign mask_enable = mask_write || !cfg_rst_n;
+
+  agu_clock_gate u_mask_gate (
+    .clk       (cfg_clk),
+    .enable    (mask_enable),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
     if (!cfg_rst_n)
       irq_enable_q <= '0;
-    else if (state_q == ACCEPT && at_irq_enable && write_q && !refuse)
+    else if (mask_write)
       irq_enable_q <= wdata_q[8:0];
   end
 
@@ -199,6 +253,23 @@ module agu_axi_slave (
       irq <= 1'b0;
     else
       irq <= |(irq_enable_q & {exch_end, stat_err});
+  end
+
+  // CHECKS
+  // The registers start random, so the checks wait for a first cycle in
+  // reset. Only assertion code writes the flag, and synthesis builds nothing
+  // for it. Each gate must be open in reset and at every load.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    assert (cfg_rst_n !== 1'b0) else reset_seen <= 1'b1;
+    if (reset_seen) begin
+      assert (capture_enable || (cfg_rst_n && !capture));
+      assert (read_enable || (cfg_rst_n && !read_answer));
+      assert (mask_enable || (cfg_rst_n && !mask_write));
+    end
   end
 
 endmodule

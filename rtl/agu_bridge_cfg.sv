@@ -2,6 +2,7 @@
 module agu_bridge_cfg (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        scan_en,
 
   // AXI SLAVE
   input  logic        fwd_valid,
@@ -39,7 +40,19 @@ module agu_bridge_cfg (
       req <= 1'b0;
   end
 
-  always_ff @(posedge cfg_clk) begin
+  logic request_enable;
+  logic request_clk;
+
+  assign request_enable = fwd_valid || !cfg_rst_n;
+
+  agu_clock_gate u_request_gate (
+    .clk       (cfg_clk),
+    .enable    (request_enable),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (fwd_valid) begin
       req_group <= fwd_group;
       req_write <= fwd_write;
@@ -55,5 +68,20 @@ module agu_bridge_cfg (
   assign fwd_done = req && (ack || !core_linked);
   assign fwd_rdata = core_linked ? ack_rdata : '0;
   assign fwd_err = !core_linked || ack_err;
+
+  // CHECKS
+  // The registers start random, so the check waits for a first cycle in
+  // reset. Only assertion code writes the flag, and synthesis builds nothing
+  // for it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    assert (cfg_rst_n !== 1'b0) else reset_seen <= 1'b1;
+    if (reset_seen) begin
+      assert (request_enable || (cfg_rst_n && !fwd_valid));
+    end
+  end
 
 endmodule

@@ -2,6 +2,7 @@
 module agu_bridge_core (
   input  logic         core_clk,
   input  logic         core_rst_n,        // synchronized core reset
+  input  logic         scan_en,
   input  logic         cfg_phase,         // cfg_clk is high, so the next core edge is a falling one
 
   // CFG HALF
@@ -162,13 +163,38 @@ module agu_bridge_core (
     tile_req_valid <= valid_next;
   end
 
-  always_ff @(posedge core_clk) begin
+  // The answer changes only at a taken access or a tile's response.
+  logic answer_enable;
+  logic answer_clk;
+
+  assign answer_enable = take || (state_q == BUSY) || !rst_q;
+
+  agu_clock_gate u_answer_gate (
+    .clk       (core_clk),
+    .enable    (answer_enable),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     rdata_q <= rdata_next;
     err_q <= err_next;
   end
 
   // REQUEST TO THE STATIONS
-  always_ff @(posedge core_clk) begin
+  logic request_enable;
+  logic request_clk;
+
+  assign request_enable = (take && !req_group) || !rst_q;
+
+  agu_clock_gate u_request_gate (
+    .clk       (core_clk),
+    .enable    (request_enable),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (take && !req_group) begin
       tile_req_write <= req_write;
       tile_req_addr <= req_addr;
@@ -190,6 +216,22 @@ module agu_bridge_core (
       ack_err <= err_next;
       status_err <= tile_err_next;
       status_end <= rst_q && sync_req;
+    end
+  end
+
+  // CHECKS
+  // The registers start random, so the checks wait for a first cycle in
+  // reset. Only assertion code writes the flag, and synthesis builds nothing
+  // for it. A closed gate may only drop edges at which its registers hold.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    assert (core_rst_n !== 1'b0) else reset_seen <= 1'b1;
+    if (reset_seen) begin
+      assert (answer_enable || ((rdata_next == rdata_q) && (err_next == err_q)));
+      assert (request_enable || (rst_q && !(take && !req_group)));
     end
   end
 

@@ -2,8 +2,10 @@
 module agu_context_walk (
   input  logic              core_clk,
   input  logic              core_rst_n,
+  input  logic              scan_en,
 
   // BIND
+  input  logic              arriving,          // a descriptor for this context arrives, loaded or not
   input  logic              load,
   input  logic [10:0]       load_base,
   input  logic [1:0]        load_size,         // element size code minus 3
@@ -242,7 +244,23 @@ module agu_context_walk (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // DESCRIPTOR FIELDS
+  // The load waits for the descriptor's own fields, which come late from the
+  // SRAM, so the gate opens for every descriptor that arrives for this
+  // context and the load still decides.
+  logic fields_enable;
+  logic fields_clk;
+
+  assign fields_enable = arriving | ~core_rst_n;
+
+  agu_clock_gate u_fields_gate (
+    .clk       (core_clk),
+    .enable    (fields_enable),
+    .scan_en   (scan_en),
+    .gated_clk (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
     if (load) begin
       base_q      <= load_base;
       size_q      <= load_size;
@@ -300,6 +318,9 @@ module agu_context_walk (
     assert (core_rst_n !== 1'b0) else reset_seen <= 1'b1;
     if (core_rst_n & reset_seen & live) begin
       assert (take <= 3'd4);
+    end
+    if (reset_seen) begin
+      assert (fields_enable || (core_rst_n && !load));
     end
   end
 

@@ -30,6 +30,7 @@ module agu_desc_table (
 
   logic               cfg_start;
   logic               cfg_read;
+  logic               write_start;
   logic               commit;
   logic               hold_write;
   logic [2:0][31:0]   hold_q;
@@ -65,7 +66,19 @@ module agu_desc_table (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic pending_enable;
+  logic pending_clk;
+
+  assign pending_enable = cfg_valid | ~core_rst_n;
+
+  agu_clock_gate u_pending_gate (
+    .clk       (core_clk),
+    .enable    (pending_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (cfg_valid) begin
       pending_write_q <= cfg_write;
       pending_slot_q  <= cfg_slot;
@@ -74,15 +87,28 @@ module agu_desc_table (
     end
   end
 
-  assign cfg_start  = pending_q & ~bind_req;
-  assign cfg_read   = cfg_start & ~pending_write_q;
-  assign commit     = cfg_start & pending_write_q & (pending_word_q == 2'd3);
-  assign hold_write = cfg_start & pending_write_q & (pending_word_q != 2'd3);
+  assign cfg_start   = pending_q & ~bind_req;
+  assign cfg_read    = cfg_start & ~pending_write_q;
+  assign write_start = cfg_start & pending_write_q;
+  assign commit      = write_start & (pending_word_q == 2'd3);
+  assign hold_write  = write_start & (pending_word_q != 2'd3);
 
   // HOLDING REGISTER AND VALID BITS
-  // The holding register is cleared by reset so that a word 3 written alone
-  // commits known words.
-  always_ff @(posedge core_clk) begin
+  // Both change only at a descriptor write. The holding register is cleared
+  // by reset so that a word 3 written alone commits known words.
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = write_start | ~core_rst_n;
+
+  agu_clock_gate u_write_gate (
+    .clk       (core_clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (!core_rst_n) begin
       hold_q <= '0;
     end else if (hold_write) begin
@@ -90,7 +116,7 @@ module agu_desc_table (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge write_clk) begin
     if (!core_rst_n) begin
       slot_valid_q <= '0;
     end else if (commit) begin
@@ -180,7 +206,19 @@ module agu_desc_table (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic rdata_enable;
+  logic rdata_clk;
+
+  assign rdata_enable = started_q | ~core_rst_n;
+
+  agu_clock_gate u_rdata_gate (
+    .clk       (core_clk),
+    .enable    (rdata_enable),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (started_q) begin
       cfg_rdata_q <= read_word & {32{read_q & slot_known_q}};
     end
@@ -188,5 +226,22 @@ module agu_desc_table (
 
   assign cfg_done  = done_q;
   assign cfg_rdata = cfg_rdata_q;
+
+  // CHECKS
+  // The registers start random, so the checks wait for a first cycle in
+  // reset. Only assertion code writes the flag, and synthesis builds nothing
+  // for it. Each gate must be open in reset and at every load.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    assert (core_rst_n !== 1'b0) else reset_seen <= 1'b1;
+    if (reset_seen) begin
+      assert (pending_enable || (core_rst_n && !cfg_valid));
+      assert (write_enable || (core_rst_n && !commit && !hold_write));
+      assert (rdata_enable || (core_rst_n && !started_q));
+    end
+  end
 
 endmodule

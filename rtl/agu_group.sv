@@ -393,6 +393,7 @@ module agu_group (
   agu_axi_slave u_axi (
     .cfg_clk     (cfg_clk),
     .cfg_rst_n   (cfg_domain_rst_n),
+    .scan_en     (scan_en),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
     .axi_awaddr  (axi_awaddr),
@@ -428,6 +429,7 @@ module agu_group (
   agu_bridge_cfg u_bridge_cfg (
     .cfg_clk     (cfg_clk),
     .cfg_rst_n   (cfg_domain_rst_n),
+    .scan_en     (scan_en),
     .fwd_valid   (fwd_valid),
     .fwd_group   (fwd_group),
     .fwd_write   (fwd_write),
@@ -454,6 +456,7 @@ module agu_group (
   agu_bridge_core u_bridge_core (
     .core_clk       (core_clk),
     .core_rst_n     (core_sync_rst_n),
+    .scan_en        (scan_en),
     .cfg_phase      (cfg_phase),
     .req            (link_req),
     .req_group      (link_group),

@@ -40,6 +40,7 @@ module agu_landing (
 
   logic [127:0]     arrive_data;
   logic             hold_valid_q;
+  logic             hold_load;
   logic [127:0]     hold_q;
   logic             rsp_in_valid;
   logic             rsp_in_ready;
@@ -222,8 +223,21 @@ module agu_landing (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (issue_q & (hold_valid_q | ~rsp_in_ready)) begin
+  logic hold_enable;
+  logic hold_clk;
+
+  assign hold_load   = issue_q & (hold_valid_q | ~rsp_in_ready);
+  assign hold_enable = hold_load | ~core_rst_n;
+
+  agu_clock_gate u_hold_gate (
+    .clk       (core_clk),
+    .enable    (hold_enable),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (hold_load) begin
       hold_q <= arrive_data;
     end
   end
@@ -242,7 +256,7 @@ module agu_landing (
     .out_data  (rd_rsp_data)
   );
 
-  // The registers start random, so the check waits for a first cycle in
+  // The registers start random, so the checks wait for a first cycle in
   // reset. Only assertion code writes the flag, and synthesis builds nothing
   // for it. The guard is sampled with the check, because a disable would see
   // the reset as it is after the edge.
@@ -252,6 +266,9 @@ module agu_landing (
 
   always @(posedge core_clk) begin
     assert (core_rst_n !== 1'b0) else reset_seen <= 1'b1;
+    if (reset_seen) begin
+      assert (hold_enable || (core_rst_n && !hold_load));
+    end
   end
 
   hold_overflow: assert property (@(posedge core_clk) (core_rst_n === 1'b1) && reset_seen |->

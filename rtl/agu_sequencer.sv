@@ -6,6 +6,7 @@ module agu_sequencer #(
 ) (
   input  logic                                    core_clk,
   input  logic                                    core_rst_n,
+  input  logic                                    scan_en,
 
   // WINDOW MAP
   input  logic                                    oldest_valid,
@@ -27,6 +28,7 @@ module agu_sequencer #(
   input  logic [NUM_CONTEXTS-1:0]                 context_done,
   output logic [NUM_CONTEXTS-1:0]                 context_bound,
   output logic [NUM_CONTEXTS-1:0][7:0]            context_tag,
+  output logic [NUM_CONTEXTS-1:0]                 walk_arriving,   // its descriptor arrives, loaded or not
   output logic [NUM_CONTEXTS-1:0]                 walk_load,
   output logic [NUM_CONTEXTS-1:0]                 walk_clear,
   output logic [10:0]                             load_base,
@@ -55,6 +57,7 @@ module agu_sequencer #(
   logic [NUM_CONTEXTS-1:0]                    available;
   logic [NUM_CONTEXTS-1:0]                    pick;
   logic                                       dead;
+  logic [NUM_CONTEXTS-1:0]                    bind_load;      // the context taken by a bind
   logic [3:0]                                 code;
   logic                                       arrive;
   logic                                       cancel;
@@ -82,6 +85,7 @@ module agu_sequencer #(
   assign bind_req  = bind_fire;
   assign bind_slot = oldest_tag[6:0];
   assign dead      = |(oldest & entry_freeing);
+  assign bind_load = pick & {NUM_CONTEXTS{bind_fire & ~dead}};
 
   // RETIRE AND CLEAR
   always_comb begin
@@ -97,7 +101,7 @@ module agu_sequencer #(
       bound_q <= '0;
     end else begin
       for (int c = 0; c < NUM_CONTEXTS; c++) begin
-        if (bind_fire & pick[c] & ~dead) begin
+        if (bind_load[c]) begin
           bound_q[c] <= 1'b1;
         end else if (walk_clear[c]) begin
           bound_q[c] <= 1'b0;
@@ -106,9 +110,22 @@ module agu_sequencer #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      if (bind_fire & pick[c] & ~dead) begin
+  // Each context's window takes a clock only at a bind to that context.
+  logic [NUM_CONTEXTS-1:0] window_enable;
+  logic [NUM_CONTEXTS-1:0] window_clk;
+
+  assign window_enable = bind_load | {NUM_CONTEXTS{~core_rst_n}};
+
+  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_window
+    agu_clock_gate u_window_gate (
+      .clk       (core_clk),
+      .enable    (window_enable[c]),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk[c])
+    );
+
+    always_ff @(posedge window_clk[c]) begin
+      if (bind_load[c]) begin
         entry_q[c] <= oldest;
         tag_q[c]   <= oldest_tag;
       end
@@ -126,7 +143,19 @@ module agu_sequencer #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic flight_enable;
+  logic flight_clk;
+
+  assign flight_enable = bind_fire | ~core_rst_n;
+
+  agu_clock_gate u_flight_gate (
+    .clk       (core_clk),
+    .enable    (flight_enable),
+    .scan_en   (scan_en),
+    .gated_clk (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
     if (bind_fire) begin
       flight_context_q <= pick;
       flight_entry_q   <= oldest;
@@ -149,8 +178,9 @@ module agu_sequencer #(
   assign bad    = (load_count0 == 12'd0) | (load_count1 == 12'd0) | (load_count2 == 12'd0) |
                   (code < 4'd3) | (code > 4'd6);
 
-  assign walk_load  = flight_context_q & {NUM_CONTEXTS{arrive & ~cancel & ~bad}};
-  assign desc_close = flight_entry_q & {NUM_ENTRIES{arrive & ~cancel & bad}};
+  assign walk_arriving = flight_context_q & {NUM_CONTEXTS{flight_q}};
+  assign walk_load     = flight_context_q & {NUM_CONTEXTS{arrive & ~cancel & ~bad}};
+  assign desc_close    = flight_entry_q & {NUM_ENTRIES{arrive & ~cancel & bad}};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -185,6 +215,11 @@ module agu_sequencer #(
     assert (core_rst_n !== 1'b0) else reset_seen <= 1'b1;
     if (core_rst_n & reset_seen) begin
       assert (!flight_q || bind_rsp_valid);
+    end
+    if (reset_seen) begin
+      assert ((window_enable | ~bind_load) == '1);
+      assert (core_rst_n || (window_enable == '1));
+      assert (flight_enable || (core_rst_n && !bind_fire));
     end
   end
 

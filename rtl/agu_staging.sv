@@ -344,7 +344,21 @@ module agu_staging #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // A slot is taken only by a lane that context match sent here, which a
+  // register gives early, while the allocation itself comes late.
+  logic slots_enable;
+  logic slots_clk;
+
+  assign slots_enable = (|stage_valid) | ~core_rst_n;
+
+  agu_clock_gate u_slots_gate (
+    .clk       (core_clk),
+    .enable    (slots_enable),
+    .scan_en   (scan_en),
+    .gated_clk (slots_clk)
+  );
+
+  always_ff @(posedge slots_clk) begin
     for (int s = 0; s < 2; s++) begin
       if (allocate[s]) window_entry_q[s] <= allocate_entry[s];
     end
@@ -471,7 +485,21 @@ module agu_staging #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The table holds still unless a row is written or replayed, or a staged
+  // window is gone.
+  logic table_enable;
+  logic table_clk;
+
+  assign table_enable = write_q | replay_go | (|window_gone) | ~core_rst_n;
+
+  agu_clock_gate u_table_gate (
+    .clk       (core_clk),
+    .enable    (table_enable),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < ROWS; r++) begin
         lanes_q[s][r] <= (lanes_q[s][r] & {4{row_keep[s][r]}}) | (write_kept[s] & {4{write_row[r]}});
@@ -587,6 +615,10 @@ module agu_staging #(
       assert (!(write_q && row_valid[write_row_q]));
       assert (span_q <= 7'(ROWS));
       assert (32'(only0_next) + 32'(only1_next) + 32'(shared_next) == $countones(row_valid));
+    end
+    if (reset_seen) begin
+      assert (slots_enable || (core_rst_n && (allocate == '0)));
+      assert (table_enable || ((row_keep == '1) && (write_row == '0)));
     end
   end
 

@@ -115,6 +115,7 @@ module agu_tile #(
   ) u_map (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .arm_valid        (arm_valid),
     .arm_tag          (arm_tag),
     .arm_slot_written (arm_slot_written),
@@ -148,6 +149,7 @@ module agu_tile #(
   logic [NUM_CONTEXTS-1:0]                  context_done;
   logic [NUM_CONTEXTS-1:0]                  context_bound;
   logic [NUM_CONTEXTS-1:0][7:0]             context_tag;
+  logic [NUM_CONTEXTS-1:0]                  walk_arriving;
   logic [NUM_CONTEXTS-1:0]                  walk_load;
   logic [NUM_CONTEXTS-1:0]                  walk_clear;
   logic [10:0]                              load_base;
@@ -168,6 +170,7 @@ module agu_tile #(
   ) u_sequencer (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .oldest_valid   (oldest_valid),
     .oldest         (oldest),
     .oldest_tag     (oldest_tag),
@@ -183,6 +186,7 @@ module agu_tile #(
     .context_done   (context_done),
     .context_bound  (context_bound),
     .context_tag    (context_tag),
+    .walk_arriving  (walk_arriving),
     .walk_load      (walk_load),
     .walk_clear     (walk_clear),
     .load_base      (load_base),
@@ -297,6 +301,8 @@ module agu_tile #(
     agu_context_walk u_walk (
       .core_clk     (core_clk),
       .core_rst_n   (core_rst_n),
+      .scan_en      (scan_en),
+      .arriving     (walk_arriving[c]),
       .load         (walk_load[c]),
       .load_base    (load_base),
       .load_size    (load_size),
@@ -433,6 +439,7 @@ module agu_tile #(
   ) u_regs (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .cfg_req_valid    (cfg_req_valid),
     .cfg_req_write    (cfg_req_write),
     .cfg_req_addr     (cfg_req_addr),

@@ -5,6 +5,7 @@ module agu_tile_regs #(
 ) (
   input  logic                           core_clk,
   input  logic                           core_rst_n,
+  input  logic                           scan_en,
 
   // CONFIGURATION PORT
   input  logic                           cfg_req_valid,
@@ -235,20 +236,38 @@ module agu_tile_regs #(
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       rsp_valid_q <= 1'b0;
-      rsp_err_q   <= 1'b0;
-      rsp_rdata_q <= '0;
     end else begin
       rsp_valid_q <= respond;
-      if (start) begin
-        rsp_err_q   <= unmapped_refuse | slot_refuse;
-        rsp_rdata_q <= (mapped & ~write_q) ? read_value : 32'd0;
-      end else if (state_q == DESC_WAIT) begin
-        rsp_rdata_q <= write_q ? 32'd0 : desc_rdata;
-      end else if (state_q == ARM_WAIT) begin
-        rsp_err_q <= arm_refused;
-      end else if (state_q == MAP_SCAN) begin
-        if (scan_hit) rsp_rdata_q[scan_tag[scan_q][4:0]] <= 1'b1;
-      end
+    end
+  end
+
+  // The response data and error change only while a request is pending or
+  // in progress.
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = pending_q | (state_q != IDLE) | ~core_rst_n;
+
+  agu_clock_gate u_response_gate (
+    .clk       (core_clk),
+    .enable    (response_enable),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!core_rst_n) begin
+      rsp_err_q   <= 1'b0;
+      rsp_rdata_q <= '0;
+    end else if (start) begin
+      rsp_err_q   <= unmapped_refuse | slot_refuse;
+      rsp_rdata_q <= (mapped & ~write_q) ? read_value : 32'd0;
+    end else if (state_q == DESC_WAIT) begin
+      rsp_rdata_q <= write_q ? 32'd0 : desc_rdata;
+    end else if (state_q == ARM_WAIT) begin
+      rsp_err_q <= arm_refused;
+    end else if (state_q == MAP_SCAN) begin
+      if (scan_hit) rsp_rdata_q[scan_tag[scan_q][4:0]] <= 1'b1;
     end
   end
 
@@ -261,6 +280,7 @@ module agu_tile_regs #(
   logic [7:0] error_set;
   logic [7:0] error_kept;
   logic [7:0] window_tag;
+  logic       tag_load;
 
   assign error_clear = (start & is_error & write_q) ? wdata_q[7:0] : 8'd0;
 
@@ -302,13 +322,44 @@ module agu_tile_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (((error_kept == 8'd0) | ~tag_valid_q) & (|error_set[7:2])) begin
+  // The tag is taken by the first window flag after ERROR was all clear.
+  logic tag_enable;
+  logic tag_clk;
+
+  assign tag_load   = ((error_kept == 8'd0) | ~tag_valid_q) & (|error_set[7:2]);
+  assign tag_enable = tag_load | ~core_rst_n;
+
+  agu_clock_gate u_tag_gate (
+    .clk       (core_clk),
+    .enable    (tag_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    if (tag_load) begin
       tag_q <= window_tag;
     end
   end
 
   assign stat_done = done_q;
   assign stat_err  = err_q;
+
+  // CHECKS
+  // The registers start random, so the checks wait for a first cycle in
+  // reset. Only assertion code writes the flag, and synthesis builds nothing
+  // for it. Each gate must be open in reset and whenever its registers
+  // change.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    assert (core_rst_n !== 1'b0) else reset_seen <= 1'b1;
+    if (reset_seen) begin
+      assert (response_enable || (core_rst_n && !start && (state_q == IDLE)));
+      assert (tag_enable || (core_rst_n && !tag_load));
+    end
+  end
 
 endmodule

@@ -6,6 +6,7 @@ module agu_window_map #(
 ) (
   input  logic                                   core_clk,
   input  logic                                   core_rst_n,
+  input  logic                                   scan_en,
 
   // ARM
   input  logic                                   arm_valid,         // held until arm_done
@@ -130,7 +131,21 @@ module agu_window_map #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The decision is a long path from the tags, so its gate opens for every
+  // cycle of a waiting arm instead.
+  logic decision_enable;
+  logic decision_clk;
+
+  assign decision_enable = arm_valid | ~core_rst_n;
+
+  agu_clock_gate u_decision_gate (
+    .clk       (core_clk),
+    .enable    (decision_enable),
+    .scan_en   (scan_en),
+    .gated_clk (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
     if (decide) begin
       refused_q  <= refuse;
       allocate_q <= allocate;
@@ -232,10 +247,40 @@ module agu_window_map #(
     end
   end
 
+  // TAGS, ARM ORDER AND CONTEXTS
+  // Tags and arm order change only at an accepted arm, contexts only at a
+  // bind.
+  logic tags_enable;
+  logic tags_clk;
+  logic context_enable;
+  logic context_clk;
+
+  assign tags_enable    = accept | ~core_rst_n;
+  assign context_enable = bind_fire | ~core_rst_n;
+
+  agu_clock_gate u_tags_gate (
+    .clk       (core_clk),
+    .enable    (tags_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tags_clk)
+  );
+
+  agu_clock_gate u_context_gate (
+    .clk       (core_clk),
+    .enable    (context_enable),
+    .scan_en   (scan_en),
+    .gated_clk (context_clk)
+  );
+
   // Tags stay after a window ends, for the hold-off and for late beats' flags.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge tags_clk) begin
     for (int e = 0; e < NUM_ENTRIES; e++) begin
       if (accept & allocate_q[e]) tag_q[e] <= arm_tag;
+    end
+  end
+
+  always_ff @(posedge context_clk) begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
       if (bind_fire & oldest[e]) context_q[e] <= bind_context;
     end
   end
@@ -243,7 +288,7 @@ module agu_window_map #(
   // A new entry is younger than every other. A bit is read only while both
   // of its entries are valid, and both allocations wrote it, so it needs no
   // reset.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge tags_clk) begin
     if (accept) begin
       for (int i = 0; i < NUM_ENTRIES; i++) begin
         for (int j = i + 1; j < NUM_ENTRIES; j++) begin
@@ -294,6 +339,11 @@ module agu_window_map #(
       assert (!(bind_fire && !oldest_valid));
       assert (!(bind_fire && |(oldest & bound_q)));
       assert ($countones(bound_q) <= NUM_CONTEXTS);
+    end
+    if (reset_seen) begin
+      assert (decision_enable || (core_rst_n && !decide));
+      assert (tags_enable || (core_rst_n && !accept));
+      assert (context_enable || (core_rst_n && !bind_fire));
     end
   end
 
