@@ -201,7 +201,8 @@ reset stage in its core half, ``cfg_rst_n`` through its synchronizer and the
 release stretch in the cfg domain). Where the load itself comes late in the
 cycle, from SRAM read data or a long decision, the gate takes a wider enable
 from registers loaded a cycle earlier, and the load condition inside still
-decides.
+decides. Each module with register gates asserts that every gate is open in
+reset and at every load of its registers.
 
 .. list-table::
    :header-rows: 1

@@ -230,7 +230,7 @@ module agu_bridge_core (
   always @(posedge core_clk) begin
     assert (core_rst_n !== 1'b0) else reset_seen <= 1'b1;
     if (reset_seen) begin
-      assert (answer_enable || ((rdata_next == rdata_q) && (err_next == err_q)));
+      assert (answer_enable || ((rdata_next === rdata_q) && (err_next === err_q)));
       assert (request_enable || (rst_q && !(take && !req_group)));
     end
   end
