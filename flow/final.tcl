@@ -29,4 +29,5 @@ report_clock_tree
 report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+report_clock_gates
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -53,4 +53,5 @@ report_clock_tree
 report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+report_clock_gates
 save_stage 9_grt

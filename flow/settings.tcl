@@ -80,7 +80,6 @@ set place_density 0.62
 
 # CLOCK TREE
 set sram_clock_pin clk
-set sram_clock_buffer BUFx12f_ASAP7_75t_R
 
 # TIMING REPAIR
 set setup_margin 15.0                   ;# ps, for the wires still to come
