@@ -15,8 +15,13 @@ added. Revision B has the exchange-end interrupt in the RTL, so the group
 flow lays it out with the rest. No pin, port or outline changes: the
 group's signal pins are placed from ``flow/group/pins.tsv``, which
 ``make group-pin-table`` wrote from release 1.1's LEF, since the pin placer
-would otherwise move them with the netlist. ``make handoff-check`` compares
-the group's LEF with release 1.1's by its SHA-256. The Liberty models carry ``irq`` as before. In release 1.1 its
+would otherwise move them with the netlist. The tile's clock gates change
+its netlist and placement, so its signal pins are placed from
+``flow/pins.tsv`` in the same way. ``make tile-pin-table`` wrote that table
+from release 1.1's tile LEF, rebuilt by ``make tile-abstract`` at 8bc4434 on
+4 threads (2 threads gave the same file). ``make handoff-check`` compares
+both LEFs with release 1.1's by their SHA-256. The Liberty models carry
+``irq`` as before. In release 1.1 its
 exchange-end source was timed inside the group, from ``status_end`` in the
 bridge to the ``irq`` register, with +608.7 ps of setup at SS and +38.5 ps
 of hold at FF (R18). At the pin ``irq`` had +638.6 ps of setup slack
@@ -235,7 +240,8 @@ Target                          What it does
                                 no other file in the folder, and loads every
                                 model of both levels in both modes, comparing
                                 its ports and the LEF's with the level's
-                                netlist
+                                netlist, and compares both LEFs with release
+                                1.1's by their SHA-256
 ``make handoff-insertion-doc``  writes Clock insertion from the flat
                                 timing logs, with the run given as ``RUN``
 ``make handoff-check-fails``    runs the check on copies of the views in

@@ -140,26 +140,46 @@ foreach inst $placed {
 puts [format "Outline: cells %.1f, taps %.1f, macros %.1f um2 in a core of %.3f x %.3f um" \
   $cell_area $tap_area $macro_area $core_width $final_height]
 
-# PINS
-# Spine ports take the stretch of the spine edge between the corner SRAMs.
-set staging_box [[lindex $staging 0] getBBox]
-set descriptor_box [[lindex $descriptors 0] getBBox]
-set spine_from [expr {[um [$staging_box xMax]] + 2 * $macro_halo}]
-set spine_to [expr {[um [$descriptor_box xMin]] - 2 * $macro_halo}]
-set spine_pins {}
-set outer_pins {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  foreach pattern $spine_ports {
-    if {[string match $pattern $name]} { lappend spine_pins $name }
+# FROZEN PINS
+# The tile's abstract went to chip integration with release 1.1, so every signal pin
+# stays where that hand-off put it, whatever the netlist does to placement. The table
+# was written from that LEF. The pin placer had chosen the places within the regions
+# of the settings: the spine ports between the corner SRAMs, the others on the outer edge.
+set tech [[ord::get_db] getTech]
+set table [open flow/pins.tsv]
+set pin_count 0
+while {[gets $table line] >= 0} {
+  if {[string match #* $line]} {
+    continue
   }
-  foreach pattern $outer_ports {
-    if {[string match $pattern $name]} { lappend outer_pins $name }
+  lassign [split $line \t] name layer_name x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "the pin table names $name, which is no port of agu_tile"
+  }
+  set layer [$tech findLayer $layer_name]
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  $pin setPlacementStatus PLACED
+  incr pin_count
+}
+close $table
+puts "Pins placed from the table: $pin_count"
+
+# Every port must have its pin.
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} {
+    lappend unplaced [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $spine_pins -region $spine_side:$spine_from-$spine_to
-set_io_pin_constraint -pin_names $outer_pins -region $outer_side:*
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 2
+if {[llength $unplaced]} {
+  error "[llength $unplaced] ports without a pin, first [lrange $unplaced 0 4]"
+}
 
 report_design_area
 save_stage 1_floorplan

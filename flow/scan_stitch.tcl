@@ -8,6 +8,11 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc pin_x {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0}
+}
+
 proc output_net {inst} {
   set pin [$inst findITerm QN]
   set net [$pin getNet]
@@ -40,15 +45,21 @@ if {$count < $scan_chains} {
 }
 
 # CHAINS BY LOCATION
-# The flops are dealt into vertical stripes of equal count, left to right. Each chain
-# runs down the left half of its stripe and back up the right half, so that both of its
-# ends lie at the outer edge beside its ports. Within a half it snakes across bands.
+# The flops are dealt into vertical stripes of equal count, left to right, and each
+# stripe goes to the chain whose scan_in pin comes next from the left. Each chain runs
+# down the left half of its stripe and back up the right half, so that both of its ends
+# lie at the outer edge beside its ports. Within a half it snakes across bands.
+set ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend ports [list $chain [pin_x "scan_in\[$chain\]"]]
+}
+set stripe_chains [lmap port [lsort -real -index 1 $ports] { lindex $port 0 }]
 set band [expr {4 * 0.270 * $dbu}]
 set by_x [lsort -integer -index 1 $flops]
 set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set first [expr {$index * $count / $scan_chains}]
+  set last [expr {($index + 1) * $count / $scan_chains - 1}]
   set stripe [lrange $by_x $first $last]
   set middle [expr {[llength $stripe] / 2}]
   set halves [list [lrange $stripe 0 $middle-1] [lrange $stripe $middle end]]
@@ -74,12 +85,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr tail -1
   }
   set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
-  lappend chains $order
+  dict set chains [lindex $stripe_chains $index] $order
 }
 
 # STITCH
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set order [lindex $chains $chain]
+  set order [dict get $chains $chain]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -102,19 +113,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # SCAN PORTS
-# Each pair of scan ports moves to the outer edge above the middle of its stripe.
-set die [$block getDieArea]
-set top [expr {[$die yMax] / double($dbu)}]
+# The scan ports keep their places from the pin table (flow/pins.tsv), a pair above
+# each stripe.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set order [lindex $chains $chain]
-  set xs [lmap inst $order { lindex [center $inst] 0 }]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_ver -location [list [expr {$x - 1.0}] $top] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_ver -location [list [expr {$x + 1.0}] $top] -force_to_die_boundary
+  set xs [lmap inst [dict get $chains $chain] { lindex [center $inst] 0 }]
+  puts [format "Scan ports of chain %d at x %.3f and %.3f um, its flops from x %.3f to %.3f um" $chain \
+    [expr {[pin_x "scan_in\[$chain\]"] / $dbu}] [expr {[pin_x "scan_out\[$chain\]"] / $dbu}] \
+    [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}]]
 }
-
-# The other ports are placed again around the fixed scan ports, which can land on one
-# of their slots.
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 2
 
 save_stage 5_stitch

@@ -73,6 +73,9 @@ $(eval $(call stage_rule,9_grt,global_route,$(TILE_BUILD)/8_cts.odb))
 $(eval $(call stage_rule,10_route,route,$(TILE_BUILD)/9_grt.odb))
 $(eval $(call stage_rule,11_final,final,$(TILE_BUILD)/10_route.odb))
 
+# The floorplan also reads the frozen pin table.
+$(TILE_BUILD)/1_floorplan.sum: flow/pins.tsv
+
 tile-floorplan: $(TILE_BUILD)/3_pdn.odb
 tile-place: $(TILE_BUILD)/7_place.odb
 tile-cts: $(TILE_BUILD)/8_cts.odb

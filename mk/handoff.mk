@@ -134,26 +134,38 @@ handoff_check = HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEWS=$(1) HANDOFF_FILES="$(HANDO
   HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
   sta -no_init -no_splash -exit scripts/check_handoff.tcl
 
-# No port, pin or outline of the group changes after release 1.1, so its LEF must
-# equal the one that release 1.1's hand-off wrote (run R19), by its SHA-256.
-HANDOFF_LEF_RELEASE_1_1 := 90b0a49393a967d13cbe446a3547ae2d0ae5604b76c6606d8a352f07c3fdb61e
+# No port, pin or outline of either level changes after release 1.1, so each LEF
+# must equal the one that release 1.1's hand-off wrote, by its SHA-256. The group's
+# is from run R19. The tile's is from make tile-abstract at 8bc4434 on 4 threads.
+HANDOFF_GROUP_LEF_RELEASE_1_1 := 90b0a49393a967d13cbe446a3547ae2d0ae5604b76c6606d8a352f07c3fdb61e
+HANDOFF_TILE_LEF_RELEASE_1_1 := 83670f2643909856098b05f3a75e617f5cd7c7747cf5d0efbee42724c3099ab0
 
 handoff-check: $(HANDOFF)/MANIFEST
 	$(call handoff_check,$(HANDOFF))
-	echo "$(HANDOFF_LEF_RELEASE_1_1)  $(HANDOFF)/agu_group.lef" | sha256sum --check --strict
-	@echo "handoff-check: the group's LEF equals release 1.1's"
+	echo "$(HANDOFF_GROUP_LEF_RELEASE_1_1)  $(HANDOFF)/agu_group.lef" | sha256sum --check --strict
+	echo "$(HANDOFF_TILE_LEF_RELEASE_1_1)  $(HANDOFF)/agu_tile.lef" | sha256sum --check --strict
+	@echo "handoff-check: the group's and the tile's LEFs equal release 1.1's"
 
-# FROZEN PIN TABLE
-# flow/group/pins.tsv holds the group's signal pins as release 1.1 handed them
-# off. It was written from that release's LEF (run R19) by this target, which
-# only a change agreed with chip integration runs again: make group-pin-table
-# PIN_LEF=path/to/agu_group.lef PIN_SOURCE="release N's hand-off LEF (run RNN)".
-.PHONY: group-pin-table
+# FROZEN PIN TABLES
+# flow/group/pins.tsv and flow/pins.tsv hold the signal pins of the group and the
+# tile as release 1.1 handed them off, each written from that release's LEF by its
+# target here. Only a change agreed with chip integration runs them again, as
+# make tile-pin-table PIN_LEF=path/to/agu_tile.lef PIN_SOURCE="release N's
+# hand-off LEF of agu_tile (run RNN)".
+.PHONY: group-pin-table tile-pin-table
+
+# $(call pin_table,level,table)
+define pin_table
+	@test -n "$(PIN_LEF)" -a -n "$(PIN_SOURCE)" || { echo "$@: give PIN_LEF and PIN_SOURCE"; exit 1; }
+	python3 scripts/pin_table.py $(PIN_LEF) --macro $(1) --source "$(PIN_SOURCE)" > $(2).new || { rm -f $(2).new; exit 1; }
+	mv $(2).new $(2)
+endef
 
 group-pin-table:
-	@test -n "$(PIN_LEF)" -a -n "$(PIN_SOURCE)" || { echo "group-pin-table: give PIN_LEF and PIN_SOURCE"; exit 1; }
-	python3 scripts/pin_table.py $(PIN_LEF) --source "$(PIN_SOURCE)" > flow/group/pins.tsv.new
-	mv flow/group/pins.tsv.new flow/group/pins.tsv
+	$(call pin_table,agu_group,flow/group/pins.tsv)
+
+tile-pin-table:
+	$(call pin_table,agu_tile,flow/pins.tsv)
 
 # The check must refuse a model that has lost a port: copies of the views in which
 # each file of tests/cases/handoff_lost_ports.tsv names one port otherwise.

@@ -11,8 +11,9 @@ class InputError(Exception):
     pass
 
 
-def read_pins(lef):
+def read_pins(lef, macro):
     pins = {}
+    macros = []
     name = None
     layer = None
     use = None
@@ -23,6 +24,9 @@ def read_pins(lef):
     for number, line in enumerate(lines, 1):
         words = line.split()
         if not words:
+            continue
+        if words[0] == 'MACRO' and len(words) == 2:
+            macros.append(words[1])
             continue
         if words[0] == 'PIN' and len(words) == 2:
             name, layer, use = words[1], None, None
@@ -45,6 +49,8 @@ def read_pins(lef):
             if not match or layer is None:
                 raise InputError(f'{lef}:{number}: unreadable shape for {name}')
             pins[name] = (layer, *match.groups())
+    if macros != [macro]:
+        raise InputError(f'{lef}: holds {", ".join(macros) or "no macro"}, not {macro} alone')
     if not pins:
         raise InputError(f'{lef}: no signal pin')
     return pins
@@ -53,10 +59,11 @@ def read_pins(lef):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('lef', type=Path)
+    parser.add_argument('--macro', required=True, help='the level whose pins the LEF must hold')
     parser.add_argument('--source', required=True, help='the release and run that wrote the LEF, for the header')
     args = parser.parse_args()
     try:
-        pins = read_pins(args.lef)
+        pins = read_pins(args.lef, args.macro)
     except InputError as error:
         print(f'pin table: {error}', file=sys.stderr)
         return 1

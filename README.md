@@ -230,7 +230,7 @@ beside other runs.
 | `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset |
 | `make idle-power-tile`, `make idle-power-group` | idle power at TT on the routed netlists: reset, configuration, then 200 cycles with no arrival, read or AXI access, simulated for the activity; `make idle-power-fails` shows the script fail on a missing dump and on a stopped clock |
 | `make power-breakdown` | each level's sign-off power by group and by SRAM kind, from its last whole run; `make power-breakdown-fails` shows it fail |
-| `make handoff` | GDS, LEF, Liberty models by mode and corner, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`); `make handoff-check` loads them and compares the group's LEF with release 1.1's by its SHA-256, `make handoff-check-fails` shows it fail |
+| `make handoff` | GDS, LEF, Liberty models by mode and corner, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`); `make handoff-check` loads them and compares the group's and the tile's LEFs with release 1.1's by their SHA-256, `make handoff-check-fails` shows it fail |
 | `make handoff-insertion-doc RUN=R16` | writes `doc/insertion.rst` from the hand-off's insertion tables |
 | `make bench-latency-fails`, `make bench-walk-fails`, `make bench-walk-cases-fails` | the benches' latency and walk checks on copies of the RTL or bench with one stage more, a late walk update or no directed walk window, each of which must fail (simulator; not in CI) |
 | `make bench-end-fails` | the group bench's checks of the exchange-end interrupt in 18 runs on bad copies of the RTL or bench, each of which must fail (simulator; not in CI); the two listed misses stand as targets of their own outside it |
