@@ -32,10 +32,9 @@ clock_tree_synthesis
 report_cts
 
 # SRAM GATES ON THE REGISTER TREE
-# The flops that launch an SRAM's inputs are spread over the middle of the tile, on
-# dozens of leaves, and the tree is balanced, so every register leaf clocks with them.
+# The SRAM's input hold rests on clocking it with the flops that launch its inputs.
 # Each gate stands in for a leaf buffer of its own beside its SRAM's clock pin, on the
-# branch that drives the nearest register leaf of the free tree.
+# branch that drives the nearest free leaf among those that clock the launching flops.
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -99,8 +98,31 @@ foreach pair $sram_gates {
   lassign $pair inst gate
   set clock_pin [$inst findITerm $sram_clock_pin]
   lassign [center [$clock_pin getBBox]] pin_x pin_y
+
+  # LAUNCH LEAVES
+  # The leaves that clock the registers launching the SRAM's inputs, found from the
+  # netlist; any leaf of the free tree stands in if none of them is free.
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set launch_leaves {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![get_property $start is_register_clock]} {
+      continue
+    }
+    set driver [[[[$block findInst [get_full_name [get_cells -of_objects $start]]] \
+      findITerm [get_property $start lib_pin_name]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set launch_leaves [[$driver getInst] getName] 1
+    }
+  }
+  set candidates [lmap leaf $leaves {
+    if {![dict exists $launch_leaves [[lindex $leaf 0] getName]]} continue
+    set leaf
+  }]
+  if {![llength $candidates]} {
+    set candidates $leaves
+  }
   set best {}
-  foreach leaf $leaves {
+  foreach leaf $candidates {
     lassign $leaf driver flop_pins x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
@@ -134,9 +156,9 @@ foreach pair $sram_gates {
   }
   lassign $chosen master behind late early leaf_late leaf_early
   $gate swapMaster $master
-  puts [format "SRAM gate: %s %s on %s, beside %s at %.1f um; clock %.1f ps at SS, %.1f at FF, leaf %.1f and %.1f" \
+  puts [format "SRAM gate: %s %s on %s, beside %s at %.1f um, %d of %d leaves launch; clock %.1f ps at SS, %.1f at FF, leaf %.1f and %.1f" \
     [$gate getName] [$master getName] [$branch getName] [$driver getName] [expr {$distance / double($dbu)}] \
-    $late $early $leaf_late $leaf_early]
+    [llength $candidates] [llength $leaves] $late $early $leaf_late $leaf_early]
 }
 
 # PORT BUDGETS
