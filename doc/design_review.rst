@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice by reading it against the requirements, with no
-part in writing it, and the change plan of ECO 1 once. Each finding below is
+part in writing it, the change plan of ECO 1 once, and the plan of revision
+B once. Each finding below is
 a failing case that the reviewers worked through, with the fix that the plan
 and the interface note now carry and the test or run that covers it. A cell
 that names a run which has not been made yet says so.
@@ -229,3 +230,85 @@ E1 to E5 were fixed in the plan before work on the ECO started.
      - The cfg reset is applied while the exchange end holds ``irq`` high,
        and a joint-reset case is added.
      - group bench ``cfgreset`` and ``corereset``
+
+Revision B review
+-----------------
+
+The plan of revision B, clock gating for power, was reviewed in one pass
+against the requirements, the released design and the kit's Liberty, for
+failures in ordinary operation, in resets and modes, and against the budgets.
+Findings P1 to P5 were fixed in the plan before any gate went in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Every register resets synchronously, and a gate that opens only on
+       its load stays shut in reset. A cfg reset alone, with IRQ_ENABLE
+       bit 8 set, holds the AXI4-Lite ready low, so no write opens the gate
+       and bit 8 outlives the reset, and the next exchange end raises
+       ``irq``. A core reset alone leaves a window-map bit set in the same
+       way, and ``sync_req`` never rises. At power-on the gated registers
+       keep whatever they started with.
+     - high
+     - Each register gate's enable is its load ORed with its domain's
+       synchronized reset.
+     - the locked benches' reset-alone cases in mid-traffic, with an access
+       in the first cycle after each reset; the four-state reset runs on
+       the routed netlists, with every gate's output known after reset
+   * - P2
+     - The flow's timer passes no edge through a gate whose test pin is
+       held, so a shift session with ``scan_en`` held at 1 leaves every
+       gated register untimed and its chain links unrepaired. At FF the
+       scan flop's clock to QN is about 41 ps against a scan-in hold of a
+       few ps, so a link whose capture clock is 28 ps late fails.
+     - high
+     - The flow's shift session leaves ``scan_en`` free, so every gate keeps
+       its clock and every link is repaired for hold. The sign-off modes
+       hold ``scan_en`` at 1.
+     - the flow's constraint check (no untimed register) at every stage;
+       the sign-off command in shift; flat shift timing at SS and FF; the
+       scan shift runs through every chain of the routed netlists
+   * - P3
+     - An SRAM's input hold was met by clocking it from the leaf that
+       clocks its launch registers. A gate hung below that leaf adds about
+       40 ps at FF and 80 ps at SS to the capture clock, one or two hold
+       buffers on each of the tile's 1,002 SRAM inputs, against the 10%
+       hold-buffer limit in an unchanged outline.
+     - high
+     - Each SRAM gate hangs from the parent of a leaf that clocks the
+       SRAM's launch registers, found from the netlist, and is sized to
+       match that leaf. The SRAM input hold and the hold-buffer share are
+       derived again in the plan with the gates in place.
+     - hold at every SRAM input at FF and SS in the tile's sign-off and in
+       flat timing; the hold-buffer share in the target script; the plan's
+       derivation
+   * - P4
+     - The plan gated the read port's response register, which is the skid
+       buffer whose load follows ``rd*_rsp_ready`` in the same cycle, so its
+       gate's setup and clock advance would come out of the 520 ps left
+       inside the tile. It also named a path from ``rd*_req_valid`` to the
+       bank enables that the registered request does not have.
+     - medium
+     - Both skid buffers of each read port and the first ingress register
+       stay ungated. The tightest gating paths are taken from the netlist
+       at the first placement.
+     - the gating checks in the first gated placement's timing report,
+       named in its run record
+   * - P5
+     - The group's goal did not follow from the tile's. Eight tiles at
+       51.8 mW and the group's own 15 mW make 429.4 mW, above 426.8 mW,
+       since the top's ingress and stations load every cycle of an
+       exchange. The breakdown also left out the macros' leakage, about
+       1.4 mW a tile.
+     - medium
+     - The tile's goal is 51.4 mW (8 x 51.4 + 15 = 426.2 mW), and the
+       breakdown lists the macros' leakage.
+     - the power goals of both levels in their sign-off runs; the
+       breakdown before and after in the release record
