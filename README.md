@@ -227,7 +227,7 @@ beside other runs.
 | `make group-flat-timing` | flat timing of both levels, both modes, SS and FF |
 | `make targets` | the block targets that the sign-off command leaves to the project |
 | `make scan-shift-tile`, `make scan-shift-group` | shift through every scan chain of the routed netlists |
-| `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset |
+| `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset, and every clock gate's latch and output known at both clock phases; `make reset-x-fails` shows them fail on a register without reset and on a gate whose enable is cut |
 | `make idle-power-tile`, `make idle-power-group` | idle power at TT on the routed netlists: reset, configuration, then 200 cycles with no arrival, read or AXI access, simulated for the activity; `make idle-power-fails` shows the script fail on a missing dump and on a stopped clock |
 | `make power-breakdown` | each level's sign-off power by group and by SRAM kind, from its last whole run; `make power-breakdown-fails` shows it fail |
 | `make handoff` | GDS, LEF, Liberty models by mode and corner, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`); `make handoff-check` loads them and compares the group's and the tile's LEFs with release 1.1's by their SHA-256, `make handoff-check-fails` shows it fail |
