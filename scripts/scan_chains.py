@@ -11,6 +11,7 @@ KIT_CELL = re.compile(r"(\w+)_ASAP7_75t_(R|L|SL)$")
 EMPTY_CELL = re.compile(r"(FILLER|TAPCELL|DECAP)")
 BUFFER = re.compile(r"(BUFx|HB\dx)")
 INVERTER = re.compile(r"(INVx|CKINVDCx)")
+CLOCK_GATE = re.compile(r"ICGx")
 SCAN_FLOP = {"SDFH": "rise", "SDFL": "fall"}
 SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL)")
 MODEL_MODULE = re.compile(r"^\s*module\s+(\w+)\s*(?:#\s*\(.*?\)\s*)?\((.*?)\)\s*;(.*?)^\s*endmodule", re.M | re.S)
@@ -386,6 +387,7 @@ class Tracer:
         self.tile_map = tile_map
         self.visited = {}
         self.tiles_used = {}
+        self.gated = {}
 
     def index_of(self, pin, port):
         match = re.fullmatch(re.escape(port) + r"\[(\d+)\]", pin)
@@ -422,9 +424,10 @@ class Tracer:
                         stack.append((output, parity ^ step))
         return found
 
-    # Root of a clock net, back through buffers and inverters, or the name of a
-    # clock buffer passed on the way.
-    def clock_root(self, net):
+    # Root of a clock net, back through buffers, inverters and clock gates (GCLK
+    # to CLK), or the name of a clock buffer passed on the way. The gates passed
+    # are added to gates.
+    def clock_root(self, net, gates=None):
         design = self.design
         steps = 0
         while net is not None and not net.startswith("'"):
@@ -437,9 +440,16 @@ class Tracer:
             if instance in self.clock_buffers:
                 return self.clock_buffers[instance]
             base = base_name(design.cells[instance])
-            if not (BUFFER.match(base) or INVERTER.match(base)) or steps > 1000:
+            if steps > 1000:
                 return f"{instance}/{pin}"
-            net = design.pins[instance].get("A")
+            if CLOCK_GATE.match(base) and pin == "GCLK":
+                if gates is not None:
+                    gates.add(instance)
+                net = design.pins[instance].get("CLK")
+            elif BUFFER.match(base) or INVERTER.match(base):
+                net = design.pins[instance].get("A")
+            else:
+                return f"{instance}/{pin}"
             steps += 1
         return "unconnected" if net is None else f"constant {net}"
 
@@ -470,7 +480,10 @@ class Tracer:
                 chain.elements.append(instance)
                 chain.edges.append(flop_edge(cell))
                 chain.inversions += 1
-                chain.clocks.add(self.clock_root(design.pins[instance].get("CLK")))
+                gates = set()
+                chain.clocks.add(self.clock_root(design.pins[instance].get("CLK"), gates))
+                if gates:
+                    self.gated[instance] = gates
                 net = design.pins[instance].get("QN")
                 where = instance
             else:
@@ -555,7 +568,13 @@ def trace_module(module, library, chains, subchains, tile_map, exclusions, clock
     flops = len(scan_flops) + sum(sum(sub.length for sub in subchains[cell]) for cell in tiles.values())
     if sum(chain.length for chain in traced) != flops:
         raise TraceError(f"{module.name}: chains hold {sum(chain.length for chain in traced)} flops of {flops}")
-    return design, traced, flops, len(scan_flops), plain
+    return design, traced, flops, len(scan_flops), plain, tracer.gated
+
+
+def gating_line(name, design, gated):
+    passed = {gate for gates in gated.values() for gate in gates}
+    present = sum(1 for cell in design.cells.values() if CLOCK_GATE.match(base_name(cell)))
+    return f"{name}: {len(gated)} scan flops clocked through {len(passed)} of its {present} clock gates"
 
 
 # OUTPUTS
@@ -660,9 +679,11 @@ def run(options):
     for name in partitions:
         if not options.partition_chains:
             raise TraceError(f"partition {name} given without --partition-chains")
-        _, traced, flops, _, plain = trace_module(modules[name], library, options.partition_chains, {}, None, [], {})
+        design, traced, flops, _, plain, gated = trace_module(modules[name], library, options.partition_chains, {},
+                                                              None, [], {})
         subchains[name] = traced
         lines.append(f"{name}: {options.partition_chains} chains, {flops} flops, {len(plain)} registers off the chains")
+        lines.append(gating_line(name, design, gated))
 
     def tile_map(index):
         if index < options.first_partition_chain or not partitions:
@@ -672,12 +693,13 @@ def run(options):
 
     # TOP
     top = modules[options.top]
-    design, traced, flops, own, plain = trace_module(top, library, options.chains, subchains, tile_map,
-                                                     exclusions, clock_buffers)
+    design, traced, flops, own, plain, gated = trace_module(top, library, options.chains, subchains, tile_map,
+                                                            exclusions, clock_buffers)
     cells = sum(1 for cell in design.cells.values() if not EMPTY_CELL.match(cell))
     lines.append(f"{options.top}: {options.chains} chains, {flops} flops, {own} of them in {options.top} itself, "
                  f"{cells} cells and {design.empty} without logic")
     lines.append(f"off the chains: {len(plain)} registers" + (f" ({', '.join(plain)})" if plain else ""))
+    lines.append(gating_line(options.top, design, gated))
     lines.append(f"scan chains: {options.chains} chains, {flops} flops, every scan flop on exactly one chain")
 
     # OUTPUTS
