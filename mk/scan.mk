@@ -62,7 +62,10 @@ scan-shift-group: $(SCAN_BUILD)/group/scan_chains.svh
 # BAD COPIES
 # Two scan inputs traded must stop the trace. A scan enable tied low leaves the
 # wiring whole, so the trace passes and the shift must fail on that one chain.
-SCAN_FAILS := $(SCAN_BUILD)/fails
+# So must a register gate whose test pin is tied low, on the chains through its
+# flops, because scan_en no longer opens it.
+SCAN_FAILS     := $(SCAN_BUILD)/fails
+SCAN_SHUT_GATE := u_sequencer.u_flight_gate.u_cell
 
 $(SCAN_FAILS)/agu_tile_swapped.v: $(SCAN_TILE_NETLIST) tests/cases/scan_swap_links.py
 	@mkdir -p $(@D)
@@ -72,7 +75,12 @@ $(SCAN_FAILS)/agu_tile_enable_low.v: $(SCAN_TILE_NETLIST) tests/cases/scan_enabl
 	@mkdir -p $(@D)
 	python3 tests/cases/scan_enable_low.py $< $@
 
-scan-shift-fails: scan-shift-tile $(SCAN_FAILS)/agu_tile_swapped.v $(SCAN_FAILS)/agu_tile_enable_low.v
+$(SCAN_FAILS)/agu_tile_gate_shut.v: $(SCAN_TILE_NETLIST) tests/cases/scan_gate_test_low.py
+	@mkdir -p $(@D)
+	python3 tests/cases/scan_gate_test_low.py $< $@ $(SCAN_SHUT_GATE)
+
+scan-shift-fails: scan-shift-tile $(SCAN_FAILS)/agu_tile_swapped.v $(SCAN_FAILS)/agu_tile_enable_low.v \
+    $(SCAN_FAILS)/agu_tile_gate_shut.v
 	! $(call scan_trace,$(SCAN_FAILS)/swapped,agu_tile,$(SCAN_FAILS)/agu_tile_swapped.v,$(SCAN_TILE_OPTIONS)) \
 	  > $(SCAN_FAILS)/swapped.log 2>&1
 	cat $(SCAN_FAILS)/swapped.log
@@ -80,4 +88,8 @@ scan-shift-fails: scan-shift-tile $(SCAN_FAILS)/agu_tile_swapped.v $(SCAN_FAILS)
 	$(call scan_trace,$(SCAN_FAILS)/enable_low,agu_tile,$(SCAN_FAILS)/agu_tile_enable_low.v,$(SCAN_TILE_OPTIONS))
 	! $(call scan_shift,$(SCAN_FAILS)/enable_low,$(SCAN_FAILS)/agu_tile_enable_low.v)
 	grep -qE '^scan shift: 6 chains, [0-9]+ flops, 1 failing$$' $(SCAN_FAILS)/enable_low/shift.log
-	@echo "scan-shift-fails: the trace fails on the swapped links and the shift on the tied enable, as they must"
+	$(call scan_trace,$(SCAN_FAILS)/gate_shut,agu_tile,$(SCAN_FAILS)/agu_tile_gate_shut.v,$(SCAN_TILE_OPTIONS))
+	! $(call scan_shift,$(SCAN_FAILS)/gate_shut,$(SCAN_FAILS)/agu_tile_gate_shut.v)
+	grep -qE '^scan shift: 6 chains, [0-9]+ flops, [1-6] failing$$' $(SCAN_FAILS)/gate_shut/shift.log
+	@echo "scan-shift-fails: the trace fails on the swapped links, and the shift on the tied enable and on the" \
+	  "gate that scan_en no longer opens, as they must"
