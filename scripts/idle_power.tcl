@@ -170,17 +170,26 @@ if {$cycles < $window_cycles_min} {
 # clock reaches at the clock's own rate whatever the dump says, which would hide every
 # gated branch. Every pin, the clock network's too, then takes its activity from the
 # dump, and the clock network's power is summed from its instances.
+# The kit's integrated clock gates hold a latch, so the library makes them
+# sequential and the power report counts them with the registers. They are kept
+# apart here so that their power can be moved from Sequential to Clock.
 set clock_cells {}
+set clock_gates {}
 foreach instance [sta::network_leaf_instances] {
-  if {[$instance liberty_cell] eq "NULL"} {
+  if {[$instance liberty_cell] eq "NULL" || [get_property $instance is_macro]} {
     continue
   }
-  if {[get_property $instance is_macro] || [get_property $instance is_sequential]} {
+  set gate [get_property $instance is_clock_gate]
+  if {[get_property $instance is_sequential] && !$gate} {
     continue
   }
   foreach pin [get_pins -quiet -of_objects $instance -filter "direction==output"] {
     if {[llength [get_property $pin clocks]] > 0} {
-      lappend clock_cells $instance
+      if {$gate} {
+        lappend clock_gates $instance
+      } else {
+        lappend clock_cells $instance
+      }
       break
     }
   }
@@ -234,7 +243,8 @@ if {$annotated < $annotated_min} {
 # own clock pins, Macro the SRAMs, whose clock energy comes with them, Combinational
 # the other cells and Pad the pads. With no clock left in the session the report's
 # Clock row is empty, so Clock is the clock network found above, with the wires it
-# drives, and is taken out of Combinational.
+# drives. Its buffers and inverters are taken out of Combinational and its clock
+# gates out of Sequential.
 with_output_to_variable text { report_power -digits 4 }
 puts $text
 set groups {Sequential Combinational Clock Macro Pad Total}
@@ -254,15 +264,25 @@ set kinds {internal switching leakage total}
 foreach kind $kinds {
   dict set power Clock $kind 0.0
 }
-foreach instance $clock_cells {
-  foreach kind $kinds value [sta::instance_power $instance [sta::cmd_scene]] {
-    dict set power Clock $kind [expr {[dict get $power Clock $kind] + $value * 1e3}]
+foreach {group instances} [list Combinational $clock_cells Sequential $clock_gates] {
+  foreach kind $kinds {
+    set sum($kind) 0.0
+  }
+  foreach instance $instances {
+    foreach kind $kinds value [sta::instance_power $instance [sta::cmd_scene]] {
+      set sum($kind) [expr {$sum($kind) + $value * 1e3}]
+    }
+  }
+  foreach kind $kinds {
+    dict set power $group $kind [expr {[dict get $power $group $kind] - $sum($kind)}]
+    dict set power Clock $kind [expr {[dict get $power Clock $kind] + $sum($kind)}]
+  }
+  puts [format "clock network: %d cells from %s, %.4f mW" [llength $instances] $group $sum(total)]
+  if {[dict get $power $group total] < 0.0} {
+    stop [format "%s is left at %.4f mW once its clock network cells are taken out" $group \
+      [dict get $power $group total]]
   }
 }
-foreach kind $kinds {
-  dict set power Combinational $kind [expr {[dict get $power Combinational $kind] - [dict get $power Clock $kind]}]
-}
-puts [format "clock network: %d cells, %.4f mW" [llength $clock_cells] [dict get $power Clock total]]
 
 # RESULT
 proc milliwatts {group kind} {
