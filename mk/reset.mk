@@ -40,8 +40,8 @@ $(RESET_X_BUILD)/agu_tile_gate_cut.v: $(RESET_X_BUILD)/agu_tile.v tests/cases/ti
 # netlists at both phases of core_clk, from START cycles after the release of
 # reset for CYCLES cycles, and prints its own summary line. The window ends
 # before the bench's last check, so the bench's line stays the last of the log.
-# The group's window opens at the tenth cycle, after the cfg domain has left
-# reset at the ninth.
+# The group's window takes in the restart of cfg_clk, so its gates are seen at
+# both phases of their own clock.
 # $(call gate_probe,bench,top,netlists,start,cycles)
 gate_probe = python3 scripts/clock_gate_probe.py --bench $(1) --top $(2) $(addprefix --netlist ,$(3)) \
   --start $(4) --cycles $(5) --out $@
@@ -51,7 +51,7 @@ $(RESET_X_BUILD)/%_gates.sv: $(RESET_X_BUILD)/%.v scripts/clock_gate_probe.py sc
 
 $(RESET_X_BUILD)/agu_group_gates.sv: $(RESET_X_BUILD)/agu_group.v $(RESET_X_BUILD)/agu_tile.v \
     scripts/clock_gate_probe.py scripts/scan_chains.py
-	$(call gate_probe,reset_x_group_tb,agu_group,$(filter %.v,$^),10,12)
+	$(call gate_probe,reset_x_group_tb,agu_group,$(filter %.v,$^),0,20)
 
 # Gates in the netlists, counted apart from the probe: the top's own, and each
 # tile's once for every agu_tile instance of the group.
