@@ -95,6 +95,17 @@ $mux swapMaster [$db findMaster [dict get $divider_path_masters OA222]]
 puts "Divider path: [join [lmap inst $path_cells { $inst getName }] { to }], $isolated data loads buffered off it,\
   [llength $path_buffers] buffers taken out"
 
+# REGISTER GATES
+# The gates come off their clocks here, and each goes back on a tap of its own.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend gates [list $inst [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
 # SINKS
 # Every pin on the port's net comes off it, to be hung on the hand-built tree: the
 # tiles' clock pins, the divider and the mux's clock inputs, and the registers of the
@@ -235,6 +246,27 @@ if {[llength $cfg_bay_pins]} {
   dict set taps clkcfgbay [tap clkcfgbay $cfg_start $cfg_x $cfg_bay_pins]
 }
 
+# Each register gate gets a tap of its own, beside it at the centre of its flops,
+# which drives only the gate. The tap is timed like the others, so the gated flops
+# are balanced with the rest.
+set gate_trees {}
+set gate_index 0
+foreach entry $gates {
+  lassign $entry gate source
+  set name clkgate$gate_index
+  if {$source eq $cfg_net} {
+    dict set taps $name [tap $name $cfg_start $cfg_x [list [$gate findITerm CLK]]]
+  } else {
+    set x [lindex [center [$gate getBBox]] 0]
+    set distances [lmap column_center $column_x { expr {abs($x - $column_center)} }]
+    set column [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    dict set taps $name [tap $name [lindex $column_nets $column] [lindex $column_x $column] [list [$gate findITerm CLK]]]
+  }
+  lappend gate_trees [[$gate findITerm GCLK] getNet]
+  puts "Clock gate: [$gate getName] on the tap $name, [llength [loads [lindex $gate_trees end]]] flops"
+  incr gate_index
+}
+
 set spine_nets [lmap name $hand_built { if {[dict exists $taps $name]} continue; format clknet_%s $name }]
 source $::env(FLOW_LAYER_HOOK)
 keep_to_layers $clock_spine_layers [get_nets $spine_nets]
@@ -242,6 +274,37 @@ keep_to_layers $clock_spine_layers [get_nets $spine_nets]
 # TREE
 build_tap_trees [lmap net [dict values $taps] { $net getName }]
 report_cts
+
+# GATE DRIVE
+# A gate drives its flops as a leaf, since a tree of the builder's own below one
+# took three levels for 48 flops, some 120 ps. It takes the narrowest drive that
+# clocks its flops within a few ps of the earliest at the slow corner, since the
+# gates stand among the AXI4-Lite and bridge logic, where routing is crowded.
+set gate_masters {}
+foreach cell [get_lib_cells */ICGx*_ASAP7_75t_R] {
+  lappend gate_masters [$db findMaster [get_name $cell]]
+}
+foreach entry $gates net $gate_trees {
+  set gate [lindex $entry 0]
+  set pins [lmap iterm [loads $net] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set times {}
+  foreach master [lsort -unique $gate_masters] {
+    $gate swapMaster $master
+    estimate_parasitics -placement
+    lappend times [list $master [mean [lmap pin $pins { arrival $pin slow }]] [$master getWidth]]
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap item $times { lindex $item 1 }]]
+  set chosen {}
+  foreach item [lsort -integer -index 2 $times] {
+    if {[lindex $item 1] <= $earliest + $gate_drive_slack} {
+      set chosen $item
+      break
+    }
+  }
+  $gate swapMaster [lindex $chosen 0]
+  puts [format "Clock gate: %s %s, its %d flops at %.1f ps at SS" [$gate getName] [[lindex $chosen 0] getName] \
+    [llength $pins] [lindex $chosen 1]]
+}
 
 proc leaf_drivers {net} {
   set found {}

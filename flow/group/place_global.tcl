@@ -95,6 +95,34 @@ foreach inst [$block getInsts] {
 }
 puts "Stations: $moved registers moved under the tile pins that they drive, $repeaters trunk repeaters beside them"
 
+# REGISTER GATES
+# Each clock gate goes to the centre of its flops, which it drives as a leaf of the
+# tree. Detailed placement legalizes it with the rest.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "clock gate [$inst getName] drives nothing"
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {round([mean $xs] * $::dbu - [$master getWidth] / 2.0)}] \
+    [expr {round([mean $ys] * $::dbu - [$master getHeight] / 2.0)}]
+  incr gates
+  puts "Register gate: [$inst getName] at the centre of [llength $xs] flops"
+}
+puts "Register gates placed: $gates"
+
 # The regions go once their cells are placed: legalization would keep every
 # other cell out of them, as from a fence, and the spine would have no room left.
 foreach region [$block getRegions] {

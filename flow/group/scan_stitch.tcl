@@ -40,7 +40,8 @@ proc out_and_back {flops} {
 }
 
 # SCAN FLOPS BY CLOCK
-# A flop is on cfg_clk when its clock pin hangs on the divider's clock buffer.
+# A flop is on cfg_clk when its clock pin hangs on the divider's clock buffer,
+# directly or behind a clock gate.
 set cfg_net [[[$block findInst u_clock_div.u_cfg_clk_buf] findITerm Y] getNet]
 set core_net [[$block findBTerm $clock_port] getNet]
 set core_flops {}
@@ -51,6 +52,10 @@ foreach inst [$block getInsts] {
   }
   set flop [list $inst {*}[center $inst]]
   set clock [[$inst findITerm CLK] getNet]
+  set driver [$clock getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set clock [[[$driver getInst] findITerm CLK] getNet]
+  }
   if {$clock eq $cfg_net} {
     lappend cfg_flops $flop
   } elseif {$clock eq $core_net} {

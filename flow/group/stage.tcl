@@ -211,12 +211,18 @@ proc tap_targets {} {
   # west bay's few cfg_clk registers follow it there.
   set cfg_registers [mean [lmap pin [tap_sample clkcfg] { arrival $pin slow }]]
   dict set targets clkcfgbay [expr {max($stations, $cfg_registers)}]
+  # The flops behind a register gate, of either clock, join the stations.
+  foreach tap [clock_taps] {
+    if {[string match clkgate* $tap]} {
+      dict set targets $tap $stations
+    }
+  }
   return $targets
 }
 
 proc clock_taps {} {
   lmap inst [$::block getInsts] {
-    if {![regexp {^(clkspine\d+|clkbay|clkcfg|clkcfgbay)$} [$inst getName]]} continue
+    if {![regexp {^(clkspine\d+|clkbay|clkcfg|clkcfgbay|clkgate\d+)$} [$inst getName]]} continue
     $inst getName
   }
 }
@@ -229,7 +235,7 @@ proc tap_sample {tap} {
     set net [lindex $stack end]
     set stack [lrange $stack 0 end-1]
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      if {[get_property $pin is_register_clock]} {
+      if {[get_property $pin is_register_clock] && ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend sinks $pin
       } else {
         lappend stack {*}[get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
