@@ -97,7 +97,8 @@ $(eval $(call group_stage,9_place,place_detail,$(GROUP_BUILD)/8_repair.odb))
 # The pins stage also reads the frozen pin table.
 $(GROUP_BUILD)/4_pins.sum: flow/group/pins.tsv
 $(eval $(call group_stage,10_cts,cts,$(GROUP_BUILD)/9_place.odb))
-$(eval $(call group_stage,11_grt,global_route,$(GROUP_BUILD)/10_cts.odb))
+$(eval $(call group_stage,10_hold,input_hold,$(GROUP_BUILD)/10_cts.odb))
+$(eval $(call group_stage,11_grt,global_route,$(GROUP_BUILD)/10_hold.odb))
 $(eval $(call group_stage,12_route,route,$(GROUP_BUILD)/11_grt.odb))
 $(eval $(call group_stage,13_final,final,$(GROUP_BUILD)/12_route.odb))
 
