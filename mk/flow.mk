@@ -118,9 +118,12 @@ tile-check-fails: $(TILE_BUILD)/7_place.def $(TILE_BUILD)/2_scan.odb
 # EQUIVALENCE
 # $(call equivalence,netlist,folder,hints): the folder is taken through the link of
 # build, with the inputs one level below it.
+# The clock gate's cell comes from the kit's library on the RTL side too.
+TILE_GATE_LIBS = $(filter %SEQ_RVT_SS_nldm_220123.lib,$(TILE_SLOW_LIBS))
+
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
-	$(call equivalence_reference,$(TILE),$(TILE_MACRO_LIBS),$(TILE_RTL),$(2)/in/ref.v)
+	$(call equivalence_reference,$(TILE),$(TILE_MACRO_LIBS) $(TILE_GATE_LIBS),$(TILE_RTL),$(2)/in/ref.v)
 	python3 tools/drop_ports.py $(1) $(2)/in/net.v $(TILE) scan_out
 	$(if $(3),cp -r $(3) $(2)/in/stages)
 	$(call equivalence_job,$(TILE),$(TILE_SLOW_LIBS),core_clk,core_rst_n,$(if $(3),in/stages),$(2)/job.yaml,$(2)/in/ref.v.findings)
