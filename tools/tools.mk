@@ -24,7 +24,7 @@ GROUP_OPTIONS_HOOK := tools/group_options.tcl
 
 # EQUIVALENCE
 EQCHECK := eqcheck
-EQCHECK_THREADS := 8
+EQUIV_THREADS := 8
 EQCHECK_WALL := 3600
 
 # $(call equivalence_reference,top,libraries,sources,file): the RTL as the golden side,
@@ -41,7 +41,7 @@ golden_x = $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1) && echo don
 yaml_list = $(subst ' ','$(comma) ',$(foreach item,$(1),'$(item)'))
 comma := ,
 equivalence_job = sed -e "s|@TOP@|$(1)|g; s|@LIBRARIES@|$(call yaml_list,$(2))|; s|@CLOCK@|$(3)|" \
-  -e "s|@RESET@|$(4)|; s|@HINTS@|$(call yaml_list,$(5))|; s|@THREADS@|$(EQCHECK_THREADS)|" \
+  -e "s|@RESET@|$(4)|; s|@HINTS@|$(call yaml_list,$(5))|; s|@THREADS@|$(EQUIV_THREADS)|" \
   -e "s|@WALL@|$(EQCHECK_WALL)|; s|@GOLDEN_X@|$(call golden_x,$(7))|" tools/eqcheck.yaml.in > $(6)
 
 # $(call equivalence_check,folder): only exit 0 is a pass.
