@@ -32,6 +32,6 @@ DESC_READ_DIR := build/proof/desc_read
 proof-desc-read:
 	rm -rf $(DESC_READ_DIR)
 	mkdir -p $(DESC_READ_DIR)
-	sby -f --prefix $(DESC_READ_DIR)/run $(DESC_READ_SBY)
+	sby -f -j 4 --prefix $(DESC_READ_DIR)/run $(DESC_READ_SBY)
 	for task in table regs; do grep -q '^PASS ' $(DESC_READ_DIR)/run_$$task/status || exit 1; done
 	for task in table_every regs_tile_port; do grep -q '^FAIL ' $(DESC_READ_DIR)/run_$$task/status || exit 1; done

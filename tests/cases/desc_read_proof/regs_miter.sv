@@ -117,6 +117,7 @@ module regs_miter (
     agu_tile_regs u_regs (
       .core_clk         (core_clk),
       .core_rst_n       (tile_rst_n[0]),
+      .scan_en          (1'b0),
       .cfg_req_valid    (tile_req_valid[c]),
       .cfg_req_write    (tile_req_write[c]),
       .cfg_req_addr     (tile_req_addr[c]),
