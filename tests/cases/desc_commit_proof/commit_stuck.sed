@@ -1,0 +1,1 @@
+s/^    end else if (commit) begin$/    end else begin/
