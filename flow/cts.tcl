@@ -94,6 +94,7 @@ foreach cell [get_lib_cells */ICGx*_ASAP7_75t_R] {
   lappend gate_masters [list $master [$master getWidth]]
 }
 set gate_masters [lmap item [lsort -integer -index 1 [lsort -unique -index 0 $gate_masters]] { lindex $item 0 }]
+set gated_branches {}
 foreach pair $sram_gates {
   lassign $pair inst gate
   set clock_pin [$inst findITerm $sram_clock_pin]
@@ -114,6 +115,9 @@ foreach pair $sram_gates {
       dict set launch_leaves [[$driver getInst] getName] 1
     }
   }
+  # Each gate already on a branch counts as extra distance. Five gates and their
+  # wires on one branch made its leaves, the address stage's among them, 45 ps later
+  # than the rest at SS; with one gate to a branch, the last SRAM went 155 um away.
   set candidates [lmap leaf $leaves {
     if {![dict exists $launch_leaves [[lindex $leaf 0] getName]]} continue
     set leaf
@@ -125,12 +129,16 @@ foreach pair $sram_gates {
   foreach leaf $candidates {
     lassign $leaf driver flop_pins x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $driver $flop_pins]
+    set branch_name [[[$driver findITerm A] getNet] getName]
+    set shared [expr {[dict exists $gated_branches $branch_name] ? [dict get $gated_branches $branch_name] : 0}]
+    set score [expr {$distance + $shared * $branch_share_distance * $dbu}]
+    if {$best eq "" || $score < [lindex $best 3]} {
+      set best [list $distance $driver $flop_pins $score]
     }
   }
   lassign $best distance driver flop_pins
   set branch [[$driver findITerm A] getNet]
+  dict incr gated_branches [$branch getName]
   [$gate findITerm CLK] connect $branch
   set size [$gate getMaster]
   $gate setLocation [expr {$pin_x - [$size getWidth] / 2}] [expr {$pin_y - [$size getHeight] / 2}]

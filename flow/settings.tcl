@@ -80,6 +80,7 @@ set place_density 0.62
 
 # CLOCK TREE
 set sram_clock_pin clk
+set branch_share_distance 50.0          ;# um that each SRAM gate already on a branch counts for
 
 # TIMING REPAIR
 set setup_margin 15.0                   ;# ps, for the wires still to come
