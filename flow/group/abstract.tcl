@@ -48,6 +48,7 @@ close $channel
 set channel [open [file join $sdc_dir [file tail $::env(ABSTRACT_SDC)]] w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $channel
+set drivers [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\M}]
 file copy -force [file join [file dirname $::env(ABSTRACT_SDC)] agu_group_$mode.sdc] $sdc_dir
 
 set ::clock_tree_built 1
@@ -71,3 +72,11 @@ write_timing_model -library_name agu_group_${mode}_$corner -cell_name agu_group 
 if {$mode eq "func" && $corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $out agu_group.lef]
 }
+
+# RESOLVED CONSTRAINTS
+# The hand-off's constraints are the timer's own, written once the model is out and
+# the drivers are set again, so that they stand without the project's files.
+foreach line $drivers {
+  uplevel #0 $line
+}
+write_sdc -no_timestamp [file join $out agu_group_${mode}_$corner.sdc]

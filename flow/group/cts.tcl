@@ -275,18 +275,54 @@ keep_to_layers $clock_spine_layers [get_nets $spine_nets]
 build_tap_trees [lmap net [dict values $taps] { $net getName }]
 report_cts
 
+# GATE LEAVES
+# A gate's flops sit in groups along x under leaf buffers of their own, one level
+# below the gate. A gate that drove its flops alone left 182 ps of slew at some of
+# them at TT, against sign-off's 60 ps, and a tree of the builder's own below it took
+# three levels for 48 flops, some 120 ps.
+set gate_index 0
+foreach entry $gates net $gate_trees {
+  set gate [lindex $entry 0]
+  set sinks [lmap iterm [loads $net] { list $iterm [lindex [center [[$iterm getInst] getBBox]] 0] }]
+  set sinks [lsort -real -index 1 $sinks]
+  set count [expr {int(ceil([llength $sinks] / double($gate_leaf_flops)))}]
+  for {set leaf 0} {$leaf < $count} {incr leaf} {
+    set first [expr {$leaf * [llength $sinks] / $count}]
+    set last [expr {($leaf + 1) * [llength $sinks] / $count - 1}]
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach sink [lrange $sinks $first $last] {
+      set iterm [lindex $sink 0]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [center [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set buffer [insert_buffer -buffer_cell $clock_gate_leaf_buffer -load_pins $pins \
+      -location [list [mean $xs] [mean $ys]] -buffer_name clkgate${gate_index}_leaf -net_name clkgate${gate_index}_leaf]
+    lappend hand_built [get_name $buffer]
+  }
+  puts "Clock gate: [$gate getName], [llength $sinks] flops under $count leaf buffers"
+  incr gate_index
+}
+
 # GATE DRIVE
-# A gate drives its flops as a leaf, since a tree of the builder's own below one
-# took three levels for 48 flops, some 120 ps. It takes the narrowest drive that
-# clocks its flops within a few ps of the earliest at the slow corner, since the
-# gates stand among the AXI4-Lite and bridge logic, where routing is crowded.
+# Each gate takes the narrowest drive that clocks its flops within a few ps of the
+# earliest at the slow corner, since the gates stand among the AXI4-Lite and bridge
+# logic, where routing is crowded.
 set gate_masters {}
 foreach cell [get_lib_cells */ICGx*_ASAP7_75t_R] {
   lappend gate_masters [$db findMaster [get_name $cell]]
 }
 foreach entry $gates net $gate_trees {
   set gate [lindex $entry 0]
-  set pins [lmap iterm [loads $net] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set pins {}
+  foreach iterm [loads [[$gate findITerm GCLK] getNet]] {
+    lappend pins {*}[lmap leaf_iterm [loads [output_net [$iterm getInst]]] {
+      get_pins [[$leaf_iterm getInst] getName]/[[$leaf_iterm getMTerm] getName]
+    }]
+  }
   set times {}
   foreach master [lsort -unique $gate_masters] {
     $gate swapMaster $master
@@ -442,4 +478,5 @@ report_arrivals
 report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
+report_clock_gates
 save_stage 10_cts

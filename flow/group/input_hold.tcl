@@ -6,8 +6,8 @@ source flow/group/stage.tcl
 # With both corners loaded, a port budget's reference register arrives some 12 ps
 # later at FF than with the fast corner alone (R16), so the two-corner repair saw
 # the inputs' hold that much better than sign-off does. This session loads the fast
-# corner alone and repairs hold at every end that misses it. The ports' setup paths
-# keep over 40 ps at SS, and the later stages time them at both corners again.
+# corner alone and repairs hold at every end that misses it. Setup is not timed
+# here, so the later stages time and repair it at both corners again.
 estimate_parasitics -placement
 report_stage
 report_checks -path_delay min -from [all_inputs] -format end -group_path_count 10

@@ -7,4 +7,5 @@ check_placement
 
 estimate_parasitics -placement
 report_stage
+report_clock_gates
 save_stage 9_place

@@ -78,6 +78,8 @@ set clock_spine_layers {M6 M7}
 set clock_delay_step 25.0               ;# ps at the slow corner, until a buffer is measured
 set clock_delay_most 12                 ;# delay buffers ahead of one tap
 set gate_drive_slack 5.0                ;# ps at the slow corner that a narrower clock gate may cost
+set gate_leaf_flops 12                  ;# flops at most on a leaf buffer below a register gate
+set clock_gate_leaf_buffer BUFx8_ASAP7_75t_SL
 # The stations sit in the plan's window around their tiles' ingress registers, so
 # that the group's own mean arrival, which the port budgets count from, comes no later
 # than the block's. The taps are timed on global routes, which read the stations'

@@ -366,3 +366,21 @@ proc routed_spine_tracks {} {
   }
   report_spine_tracks "routed wires" $crossing
 }
+
+# Setup and hold at the enable of every clock gate of the group, each gate's worst
+# path and the tightest in full.
+proc report_clock_gates {} {
+  set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+  set count [llength $enables]
+  puts "Clock gate enables: $count"
+  set late {}
+  set early {}
+  if {[info exists ::corners]} {
+    set late {-scenes slow}
+    set early {-scenes fast}
+  }
+  report_checks -to $enables -path_delay max {*}$late -format end -group_path_count $count -endpoint_path_count 1
+  report_checks -to $enables -path_delay min {*}$early -format end -group_path_count $count -endpoint_path_count 1
+  report_checks -to $enables -path_delay max {*}$late
+  report_checks -to $enables -path_delay min {*}$early
+}
