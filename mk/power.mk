@@ -96,3 +96,21 @@ idle-power-fails: $(POWER_BUILD)/tile/idle_power.json tests/cases/idle_clock_sto
 	[ $$missing -ne 0 ] && grep -q '^idle power: no input $(POWER_FAILS)/missing.vcd' $(POWER_FAILS)/missing.log && \
 	[ $$stopped -ne 0 ] && grep -q '^idle power: core_clk does not toggle' $(POWER_FAILS)/clock_stopped.log && \
 	echo "idle-power-fails: the script fails on the missing dump and on the stopped clock, as it must"
+
+# ENABLE DUTY
+# The duty of each clock gate at the workload, from the tile's last whole run. The
+# script must refuse a copy of the activity without core_clk.
+GATE_DUTY_RUN := $(SIGNOFF_OUT)/agu_tile
+GATE_DUTY_BAD := $(POWER_BUILD)/duty_bad
+
+.PHONY: gate-duty gate-duty-fails
+
+gate-duty:
+	python3 scripts/gate_duty.py $(GATE_DUTY_RUN) --netlist $(TILE_BUILD)/final.v
+
+gate-duty-fails:
+	rm -rf $(GATE_DUTY_BAD) && mkdir -p $(GATE_DUTY_BAD)/activity
+	grep -v '^set "::so::activity(core_clk)"' $(GATE_DUTY_RUN)/activity/activity.tcl > $(GATE_DUTY_BAD)/activity/activity.tcl
+	! python3 scripts/gate_duty.py $(GATE_DUTY_BAD) --netlist $(TILE_BUILD)/final.v > $(GATE_DUTY_BAD)/run.log 2>&1
+	grep -q "no toggle rate for core_clk" $(GATE_DUTY_BAD)/run.log
+	@echo "gate-duty-fails: the script refuses the activity without core_clk, as it must"
