@@ -138,6 +138,16 @@ tile-equiv: $(TILE_BUILD)/synth.v
 tile-equiv-place: $(TILE_BUILD)/7_place.v $(TILE_BUILD)/synth.v
 	$(call equivalence,$<,$(realpath build)/$(TILE)/equiv_place,$(TILE_BUILD)/synth/stages)
 
+# SRAM INPUT HOLD
+# Hold at every SRAM input of the routed tile, at FF and at SS, a session each.
+.PHONY: tile-sram-hold
+tile-sram-hold: $(TILE_BUILD)/final.odb
+	for corner in FF SS; do \
+	  SRAM_HOLD_CORNER=$$corner SRAM_HOLD_DB=$(TILE_BUILD)/final.odb SRAM_HOLD_SPEF=$(TILE_BUILD)/final.spef \
+	    $(call place_and_route,scripts/sram_hold.tcl) > $(TILE_BUILD)/sram_hold_$$corner.log 2>&1 || exit 1; \
+	  grep -E '^(sram hold|SRAM inputs)' $(TILE_BUILD)/sram_hold_$$corner.log; \
+	done
+
 # EARLY SIGN-OFF
 tile-early: $(TILE_BUILD)/7_place.def
 	signoff run $(TILE_SIGNOFF) --early $< --out build/signoff_early_tile
