@@ -89,8 +89,10 @@ def main():
         "figures come from the flat timing of the routed group"
         + (f" in run {args.run}," if args.run else ","),
         "read with each level's own parasitics. A tile's least, mean and most are over",
-        "all its registers and SRAMs. The SRAMs have a typical view only, which every",
-        "corner reads, so their figures are estimates.",
+        "all its registers and SRAMs. From release 2.0 each SRAM and most register",
+        "banks are clocked through a clock gate, so each figure is the arrival",
+        "through its gate. The SRAMs have a typical view only, which every corner",
+        "reads, so their figures are estimates.",
         "",
     ]
     tile_header = ["Instance", "Sinks", "SS least", "SS mean", "SS most", "FF least", "FF mean", "FF most"]
