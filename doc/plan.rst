@@ -359,6 +359,66 @@ capture, which follows the AXI pins and has 1,000 ps of the 2,000 ps
 that much less time. The tightest gating checks are taken from the netlist
 at the first placement.
 
+Clock gates in the layout
+-------------------------
+
+Synthesis keeps every gate as instantiated, and scan swaps and stitches the
+gated flops with the rest, six chains a tile and four at the top. Each gate
+takes its place in the layout as follows.
+
+- A tile's register gates move to the centre of their flops after global
+  placement, and the tree builder balances through them with the free tree.
+- A tile's SRAM gates come off the clock before the tree. Afterwards each
+  gate is placed beside its SRAM's clock pin and hung from the parent of a
+  leaf buffer that clocks the registers launching the SRAM's inputs. These
+  leaves are found from the netlist (the register clock pins in the fan-in
+  of the SRAM's inputs, 7 to 20 of the tile's 112 leaves). Of those leaves
+  the nearest is taken, with each gate already on a branch counted as 50 um
+  more, since five gates on one branch made its leaves 45 ps late. The gate
+  then takes the smallest drive whose clock at the SRAM is no later than the
+  leaf's flops at SS, or the one that comes nearest.
+- The group's six gates stand at the centre of their flops, each on a tap
+  of its own at the end of a line from the spine or from the cfg_clk root.
+  A gate drives leaf buffers of up to 12 flops, one level below it, and the
+  tap timing balances it against the stations like the other taps.
+
+The SRAM input hold rests on the leaf match. With the gates in place the
+tile layout of 23188d2 (``make tile-sram-hold``, one corner a session, the
+flow's own extraction) gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - FF
+     - SS
+   * - worst hold at an SRAM input
+     - +21.7 ps (bank 7)
+     - +104.4 ps (descriptor SRAM, high half)
+   * - SRAM inputs driven by a hold buffer
+     - 39 of 1,013
+     - 39 of 1,013
+   * - SRAM clock at SS, gate against its leaf's flops
+     - 
+     - 263 to 291 ps, at most 15.6 ps behind
+
+Without the match a gate below the leaf would have added about 40 ps at FF
+to each SRAM's capture clock, one or two hold buffers on each of the 1,002
+data and address inputs. The hold-buffer shares that result, by the target
+script on the layouts of 23188d2 and 4cb986a, are 6.43% of the tile's cell
+area (3,256 cells), 8.53% of the group's own (2,512 cells) and 6.57% of the
+block, all under the 10% limit.
+
+The gating checks (setup and hold at each gate's enable) are in the timing
+report of every stage from placement on. At the tile's first gated
+placement, with ideal clocks, the tightest were +178.6 ps setup at the
+staging slots gate, whose enable comes from ``core_rst_n``, and +106.9 ps
+hold at the descriptor table's read-data gate (R23).
+
+The flow's shift session leaves ``scan_en`` free, so every gate keeps its
+clock and every chain link is timed and repaired for hold. The sign-off
+modes hold ``scan_en`` at 1.
+
 Floorplan
 ---------
 
