@@ -154,3 +154,10 @@ power-breakdown-fails:
 	  > $(POWER_BAD)/unchecked.log 2>&1
 	grep -q "the power check did not pass" $(POWER_BAD)/unchecked.log
 	@echo "power-breakdown-fails: both bad copies fail, as they must"
+
+# CLOCK TREE CELLS
+# Buffers, inverters and clock gates on the clock nets of each level's routed layout.
+.PHONY: clock-cells
+clock-cells: $(TILE_BUILD)/final.odb $(GROUP_BUILD)/13_final.odb
+	for db in $^; do CLOCK_CELLS_DB=$$db $(call place_and_route,scripts/clock_cells.tcl) 2>&1 | grep '^clock tree cells' \
+	  || exit 1; done
