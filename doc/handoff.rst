@@ -58,11 +58,11 @@ Files
        them. Only the library inside each model is renamed, to match the file.
    * - ``agu_tile_shift_SS.lib``, ``_TT``, ``_FF``
      - Timing models of the tile in shift mode.
-   * - ``agu_group.sdc``, ``agu_group_func.sdc``, ``agu_group_shift.sdc``
-     - Constraints of the group. Each mode's file sets the mode and sources
-       ``agu_group.sdc`` from its own folder.
-   * - ``agu_tile.sdc``, ``agu_tile_func.sdc``, ``agu_tile_shift.sdc``
-     - Constraints of the tile by mode, with its port budgets.
+   * - ``agu_group_func_SS.sdc``, ``_TT``, ``_FF``, and the same for shift
+     - Resolved constraints of the group, one file a mode and corner, with
+       every port budget as a number against a named reference pin.
+   * - ``agu_tile_func_SS.sdc``, ``_TT``, ``_FF``, and the same for shift
+     - Resolved constraints of the tile by mode and corner.
    * - ``agu_group.v``, ``agu_tile.v``
      - Routed netlists. The group's netlist instantiates ``agu_tile`` as a
        black box, so it is linked with the tile's netlist.
@@ -172,11 +172,16 @@ tables can be compared. In the tile only the clock pin's own figures change.
 The chip picks the mode with its own constraints, and the ``_func`` and
 ``_shift`` constraint files show what each mode holds.
 
-The constraint files source
-the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which gives
-``at_mean_arrival``. Every port budget counts from the mean clock arrival at
-the level's registers, so the files are read with ``::clock_tree_built``
-set to 1 and propagated clocks, and are best read after the parasitics.
+The constraint files are the timer's own. The project's constraints count
+every port budget from the mean clock arrival at the level's registers,
+through a helper of the sign-off command that a chip team does not have. In
+each view session below, once the model is written, the timer writes the
+constraints that it holds (``write_sdc``): clocks, mode settings, exceptions,
+drivers and loads, and each port delay as a number against the register
+whose clock pin lies nearest the mean. The files therefore stand alone, and
+they are read with propagated clocks after the parasitics of the same
+corner. A budget moves with the layout, so the files hold only for the
+layouts of this hand-off.
 
 How the views are made
 ----------------------
@@ -190,7 +195,8 @@ the mode's constraints, and writes the model with propagated clocks. The
 models therefore carry the insertion delay from ``core_clk`` to every
 register. The constraints are read from a copy without
 ``set_driving_cell``, because the model would otherwise count the clock
-port's driver into every arc (about 25 ps). The functional session at SS
+port's driver into every arc (about 25 ps). The drivers are set again after
+the model, ahead of the resolved constraints. The functional session at SS
 also writes the LEF. Each session's log gives the worst slack, the mean
 register arrival of each clock and the arrival of ``cfg_clk_out`` at its pin.
 

@@ -18,6 +18,7 @@ set channel [open $::env(ABSTRACT_SDC)]
 set lines [split [read $channel] \n]
 close $channel
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+set drivers [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\M}]
 set sdc [file join $out agu_tile_func_undriven.sdc]
 set channel [open $sdc w]
 puts $channel "set tile_mode func"
@@ -61,6 +62,14 @@ close $channel
 
 # VIEWS
 write_timing_model -library_name agu_tile_$corner -cell_name agu_tile [file join $out agu_tile_$corner.lib]
+
+# RESOLVED CONSTRAINTS
+# The functional constraints for the hand-off, written once the model is out and
+# the drivers are set again.
+foreach line $drivers {
+  uplevel #0 $line
+}
+write_sdc -no_timestamp [file join $out agu_tile_func_$corner.sdc]
 if {$corner eq "SS"} {
   set lef [file join $out agu_tile.lef]
   write_abstract_lef -bloat_occupied_layers $lef

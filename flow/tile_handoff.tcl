@@ -32,6 +32,7 @@ close $channel
 set channel [open [file join $sdc_dir agu_tile.sdc] w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $channel
+set drivers [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\M}]
 file copy -force constraints/agu_tile_$mode.sdc $sdc_dir
 
 set ::clock_tree_built 1
@@ -45,3 +46,10 @@ report_worst_slack -min -digits 1
 # VIEW
 write_timing_model -library_name agu_tile_${mode}_$corner -cell_name agu_tile \
   [file join $out agu_tile_${mode}_$corner.lib]
+
+# RESOLVED CONSTRAINTS
+# Written once the model is out and the drivers are set again.
+foreach line $drivers {
+  uplevel #0 $line
+}
+write_sdc -no_timestamp [file join $out agu_tile_${mode}_$corner.sdc]

@@ -49,7 +49,8 @@ $(TILE_VIEWS)/agu_tile.lef: $(TILE_VIEWS)/abstract.sum
 	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
 
-$(TILE_CORNERS:%=$(TILE_VIEWS)/agu_tile_%.lib) $(TILE_CORNERS:%=$(TILE_VIEWS)/agu_tile_%_latency.tcl): \
+$(TILE_CORNERS:%=$(TILE_VIEWS)/agu_tile_%.lib) $(TILE_CORNERS:%=$(TILE_VIEWS)/agu_tile_%_latency.tcl) \
+  $(TILE_CORNERS:%=$(TILE_VIEWS)/agu_tile_func_%.sdc): \
   $(TILE_VIEWS)/agu_tile.lef ;
 
 tile-abstract: $(TILE_VIEWS)/agu_tile.lef

@@ -20,7 +20,7 @@ HANDOFF_SETS := layout group-views tile-views constraints netlists parasitics in
 HANDOFF_layout := agu_group.gds agu_tile.gds
 HANDOFF_group-views := agu_group.lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=agu_group_$(mode)_%.lib))
 HANDOFF_tile-views := agu_tile.lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=agu_tile_$(mode)_%.lib))
-HANDOFF_constraints := $(foreach level,agu_group agu_tile,$(level).sdc $(level)_func.sdc $(level)_shift.sdc)
+HANDOFF_constraints := $(foreach level,agu_group agu_tile,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(level)_$(mode)_%.sdc)))
 HANDOFF_netlists := agu_group.v agu_tile.v
 HANDOFF_parasitics := $(foreach level,agu_group agu_tile,$(HANDOFF_CORNERS:%=$(level)_%.spef))
 HANDOFF_insertion := insertion.rst
@@ -60,17 +60,19 @@ $(HANDOFF)/agu_tile_func_$(1).lib: $(HANDOFF_TILE_VIEWS)/agu_tile_$(1).lib
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_func_view,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,agu_tile_func_$(corner).sdc,$(HANDOFF_TILE_VIEWS)/agu_tile_func_$(corner).sdc)))
 
 HANDOFF_TILE_INPUTS := $(HANDOFF_TILE)/final.odb flow/tile_handoff.tcl flow/group/settings.tcl flow/settings.tcl \
   constraints/agu_tile.sdc /opt/signoff/sdc.tcl
 
 define tile_shift_view
-$(HANDOFF)/agu_tile_shift_$(1).lib: $(HANDOFF_TILE_INPUTS) constraints/agu_tile_shift.sdc
+$(HANDOFF)/agu_tile_shift_$(1).lib $(HANDOFF)/agu_tile_shift_$(1).sdc &: $(HANDOFF_TILE_INPUTS) constraints/agu_tile_shift.sdc
 	rm -rf $(HANDOFF_WORK)/tile_shift_$(1)
 	$$(call handoff_timed,agu_tile_shift_$(1),VIEWS_MODE=shift VIEWS_CORNER=$(1) VIEWS_DB=$(HANDOFF_TILE)/final.odb \
 	  VIEWS_OUT=$(HANDOFF_WORK)/tile_shift_$(1) VIEWS_THREADS=$(HANDOFF_THREADS) \
 	  $$(call place_and_route,flow/tile_handoff.tcl))
-	mv $(HANDOFF_WORK)/tile_shift_$(1)/agu_tile_shift_$(1).lib $$@
+	mv $(HANDOFF_WORK)/tile_shift_$(1)/agu_tile_shift_$(1).lib $(HANDOFF_WORK)/tile_shift_$(1)/agu_tile_shift_$(1).sdc \
+	  $(HANDOFF)/
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_shift_view,$(corner))))
@@ -83,22 +85,23 @@ HANDOFF_VIEW_INPUTS := $(HANDOFF_GROUP_DB) flow/group/abstract.tcl flow/group/se
 handoff_tile_lib = $(if $(filter func,$(1)),$(HANDOFF_TILE_VIEWS)/agu_tile_$(2).lib,$(HANDOFF)/agu_tile_shift_$(2).lib)
 
 define group_views
-$(HANDOFF)/agu_group_$(1)_$(2).lib $(if $(filter func-SS,$(1)-$(2)),$(HANDOFF)/agu_group.lef) &: $(HANDOFF_VIEW_INPUTS) \
+$(HANDOFF)/agu_group_$(1)_$(2).lib $(HANDOFF)/agu_group_$(1)_$(2).sdc $(if $(filter func-SS,$(1)-$(2)),$(HANDOFF)/agu_group.lef) &: \
+  $(HANDOFF_VIEW_INPUTS) \
   constraints/agu_group_$(1).sdc $(call handoff_tile_lib,$(1),$(2))
 	rm -rf $(HANDOFF_WORK)/group_$(1)_$(2)
 	$$(call handoff_timed,agu_group_$(1)_$(2),ABSTRACT_MODE=$(1) ABSTRACT_CORNER=$(2) \
 	  ABSTRACT_DB=$(HANDOFF_GROUP_DB) ABSTRACT_TILE_LIB=$(call handoff_tile_lib,$(1),$(2)) \
 	  ABSTRACT_SDC=constraints/agu_group.sdc ABSTRACT_OUT=$(HANDOFF_WORK)/group_$(1)_$(2) \
 	  ABSTRACT_THREADS=$(HANDOFF_THREADS) $$(call place_and_route,flow/group/abstract.tcl))
-	mv $(HANDOFF_WORK)/group_$(1)_$(2)/agu_group_$(1)_$(2).lib$(if $(filter func-SS,$(1)-$(2)), \
+	mv $(HANDOFF_WORK)/group_$(1)_$(2)/agu_group_$(1)_$(2).lib $(HANDOFF_WORK)/group_$(1)_$(2)/agu_group_$(1)_$(2).sdc$(if $(filter func-SS,$(1)-$(2)), \
 	  $(HANDOFF_WORK)/group_$(1)_$(2)/agu_group.lef) $(HANDOFF)/
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call group_views,$(mode),$(corner)))))
 
 # CONSTRAINTS
-# Each mode's file sources the level's common file from its own folder.
-$(foreach file,$(HANDOFF_constraints),$(eval $(call handoff_copy,$(file),constraints/$(file))))
+# Resolved constraints, a file a mode and corner, which the timer wrote in the view
+# sessions above after reading the project's constraints on the routed layouts.
 
 # NETLISTS
 $(eval $(call handoff_copy,agu_group.v,$(HANDOFF_GROUP)/final.v))
