@@ -36,7 +36,7 @@ set divider_width 10.0
 # out over the 320 ps limit at the slow corner in the sign-off's extraction.
 set trunk_buffer BUFx12f_ASAP7_75t_R
 set trunk_layers {M4 M7}
-set trunk_slew_margin 40                ;# percent of each slew limit, on global routes
+set trunk_slew_margin 50                ;# percent of each slew limit, on global routes
 set trunk_detour_max 1.1                ;# a segment's wire against its pins' half perimeter
 
 # PINS
