@@ -4,7 +4,7 @@ agu_group,bench_elements_per_cycle,32
 agu_group,bench_exchange_end_ns,9645.5
 agu_group,bench_exchange_start_ns,9158.5
 agu_group,bench_ingress_to_bank_edges,8
-agu_group,cell_area_um2,2618.17
+agu_group,cell_area_um2,2674.44
 agu_group,core_area_um2,229344
 agu_group,die_area_um2,230480
 agu_group,excepted_endpoints,12
