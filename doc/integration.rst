@@ -9,8 +9,9 @@ This note gives what the chip needs to place, clock, time and supply it.
 The views themselves and how they are made are described in Hand-off views,
 and the ports' behaviour in Interface and behaviour.
 
-Every figure names the run that measured it. R16 is the clean sign-off
-build of the group's present clock tree (R15 gives its reasons).
+Every figure names the run that measured it. R23 is the layout of release
+2.0, with its clock gates, and R16 the clean sign-off build of release 1.0's
+clock tree, whose taps release 2.0 keeps (R15 gives their reasons).
 
 Outline and pins
 ----------------
@@ -108,39 +109,56 @@ exactly leaves the difference at the other as skew.
      - FF
      - run
    * - every register and SRAM, least to most
-     - 349.8 to 427.1
-     - 235.1 to 280.0
-     - R16
-   * - the 88 SRAM clock pins, least to most
-     - 402.3 to 427.1
-     - 262.7 to 280.0
-     - R16
-   * - the group's own 3,430 registers, mean
-     - 387.2
-     - 255.3
-     - R16
+     - 368.8 to 457.6
+     - 243.8 to 286.9
+     - R23
+   * - the 88 SRAM clock pins, through their gates, least to most
+     - 428.5 to 455.8
+     - 269.4 to 285.4
+     - R23
+   * - the group's own 3,431 registers, mean
+     - 406.3
+     - 262.1
+     - R23
    * - the ingress bay's 594 registers (``xin``, ``sync_req``)
-     - 349.8 to 353.1
-     - 235.1 to 238.8
-     - R16
-   * - the 150 ``cfg_clk`` registers, least to most
-     - 459.1 to 470.4
-     - 296.8 to 303.0
-     - R16
+     - 368.8 to 373.5
+     - 243.8 to 248.9
+     - R23
+   * - the 151 ``cfg_clk`` registers, least to most
+     - 413.7 to 459.4
+     - 268.1 to 297.4
+     - R23
 
 These come from the flat timing of both levels, with every input driven as
 the constraints assume. Each tile's range and each SRAM's own arrival are
 in Clock insertion. The timing models are written without the
 clock pin's driver, and their sessions give the group's own mean as
-377.9 ps at SS, 296.2 ps at TT and 251.1 ps at FF (R16 layout).
+397.2 ps at SS, 307.8 ps at TT and 258.1 ps at FF (R23 layout).
 
 The AXI4-Lite budgets count from ``cfg_clk_out`` at its pin. The master's
 own clock tree behind the pin therefore counts into its budgets. The edge
-at the pin comes 437.4 to 520.9 ps after ``core_clk`` at its pin at SS and
-282.7 to 334.5 ps at FF, early to late (hand-off sessions on the R16
+at the pin comes 412.8 to 504.6 ps after ``core_clk`` at its pin at SS and
+274.2 to 329.2 ps at FF, early to late (hand-off sessions on the R23
 layout, without the clock pin's driver). ``cfg_clk_out`` runs at 500 MHz in
 the functional mode and follows ``core_clk`` at 100 MHz in shift. It stops
 low during a joint reset (see Resets below).
+
+Clock gates
+-----------
+
+From release 2.0 the SRAMs and most register banks take their clock
+through integrated clock gates of the kit (``ICGx*_ASAP7_75t_R``), 31 in
+each tile and 6 in the group's own logic. No gate sits at a port and none
+adds a port: every gate's test pin is ``scan_en``, so in shift every gate is
+open, and the chip sees the same pins, LEF and modes as in release 1.x. The
+gates are inside the trees of the timing models, so the insertion that the
+models and Clock insertion give is the insertion through the gates. The
+chip's timing needs nothing for them beyond ``scan_en`` held by case
+analysis in each mode, as the hand-off constraints do.
+
+Each SRAM's gate opens only in a cycle in which the SRAM is accessed, and a
+register gate only when its registers load or their domain is in reset.
+Nothing that a port shows changes with the gates, in any mode or reset.
 
 Port budgets
 ------------
@@ -201,9 +219,9 @@ against the same clocks. ``scan_mode`` is static and has no budget. The
 resets are asynchronous and have no budget at the chip. Inside the group
 each reaches its first synchronizer stage within 800 ps of its pin, and
 neither has a hold check. Setup slack on
-these budgets was +42.4 ps at SS and hold slack +6.5 ps at FF with the
-tiles read through their models, and +30.8 ps and +10.1 ps in flat timing
-(R16).
+these budgets was +32.8 ps at SS and hold slack +8.2 ps at FF with the
+tiles read through their models (R24), and +11.8 ps and +9.1 ps in flat
+timing (R23).
 
 Interrupt
 ---------
@@ -298,7 +316,8 @@ reset synchronizers are on no chain.
 In release 1.1, ECO 1 spliced its two flops into chains 1 and 3 without
 stitching them again. From revision B the group's flow stitches them with
 the rest, and no scan pin moves. Only shifting has been simulated on the routed
-netlists, through all 52 chains (R16, and R18 with ECO 1). Capture has not.
+netlists, through all 52 chains (R23, with every gated flop on its chain
+and every gate open in shift). Capture has not.
 
 Supply
 ------
@@ -325,10 +344,12 @@ y = 0.53 um to 309.70 um.
      - 10.8
      - 3.74
 
-At the sustained workload the group takes 533.6 mW (R16), of which each
-tile 64.8 mW and the group's own cells about 15 mW. At the 0.70 V of the
-drop analysis that is 762.2 mA on each rail, or about 11 mA a strap if it
-spreads evenly.
+At the sustained workload the group takes 353.5 mW (R24), of which each
+tile 42.3 mW and the group's own cells about 15 mW. At the 0.70 V of the
+drop analysis that is 505 mA on each rail, or about 7.3 mA a strap if it
+spreads evenly. Release 1.x took 533.6 mW. With both clocks running and
+nothing arriving, as in a compute phase, the group takes 61.9 mW at TT by
+the project's idle script (R23), against 320.4 mW in release 1.1.
 
 The specification allows 3% of static drop on each rail, which we split
 into 1.5% inside the tile and 1.5% in the group, because the two add.
@@ -342,18 +363,19 @@ into 1.5% inside the tile and 1.5% in the group, because the two add.
      - sum
      - limit
    * - VDD
-     - 0.70% (4.91 mV)
-     - 0.45% (3.13 mV)
-     - 1.15%
+     - 0.67% (4.70 mV)
+     - 0.40% (2.82 mV)
+     - 1.07%
      - 3%
    * - VSS
-     - 0.62% (4.31 mV)
-     - 0.47% (3.26 mV)
-     - 1.08%
+     - 0.64% (4.47 mV)
+     - 0.38% (2.65 mV)
+     - 1.02%
      - 3%
 
-These are the R16 figures. The group's worst point on both rails lies at
-its west clock bay. The chip's own drop to the
+These are the R24 figures, each tile at its own run's current. The group's
+worst point is a clock leaf buffer in the spine on VDD and a trunk repeater
+near the west end of the spine on VSS. The chip's own drop to the
 M9 straps comes on top, and has not been analysed.
 
 The tile's LEF gives each of its supply straps as segments one group M7
@@ -374,8 +396,10 @@ following rest on them and are estimates:
   for which the constraints carry twice the cells' derate;
 - the SRAM rows of Clock insertion and the SRAM clock pins in the table
   above, whose pin load comes from the same view;
-- the power, 533.6 mW, of which the SRAMs are the larger part, and with it
-  the currents and the drops above.
+- the power, 353.5 mW, of which the SRAMs are the larger part, and with it
+  the currents and the drops above. The kit's SRAM views charge every
+  clock edge whatever ``ce_in`` does, so what the SRAM gates save is
+  likely an upper bound on what they save with a compiled macro.
 
 The SRAMs have no layout in the kit, so their cells are empty in both GDS
 files.

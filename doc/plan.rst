@@ -405,7 +405,7 @@ flow's own extraction) gives the following.
 Without the match a gate below the leaf would have added about 40 ps at FF
 to each SRAM's capture clock, one or two hold buffers on each of the 1,002
 data and address inputs. The hold-buffer shares that result, by the target
-script on the layouts of 23188d2 and 4cb986a, are 6.43% of the tile's cell
+script on the layouts of 23188d2 and e6965f0, are 6.43% of the tile's cell
 area (3,256 cells), 8.53% of the group's own (2,512 cells) and 6.57% of the
 block, all under the 10% limit.
 
