@@ -240,6 +240,36 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,558
+   * - R22
+     - tile
+     - b620cc2
+     - mutant survivors of the gated RTL: 26 proven unobservable again, 104 seen at the ports and listed as a bench weakness
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R23
+     - both
+     - 23188d2, e6965f0
+     - the gated layouts from the first placement to closure, whole runs of both levels, flat timing, targets 27 of 27; electrical and levels failed and were mended in 7f06ef6 and 2d710ba
+     - +28.0 (tile +33.0, flat +11.2)
+     - 0
+     - +13.5 (tile +8.9, flat +9.1)
+     - 0
+     - 0
+     - 2,618
+   * - R24
+     - both
+     - 2d710ba, 8a71188
+     - release 2.0: release bars PASS at both levels at 8a71188 (the first run, at 2d710ba, failed the group's record on cell area); make signoff half cut short by the session's end
+     - +32.8 (tile +33.0)
+     - 0
+     - +8.2 (tile +8.9)
+     - 0
+     - 0
+     - 2,674
    * - CI trial
      - both
      - f864180
@@ -282,3 +312,7 @@ The CI set fell back to 10 steps with the ECO retired. A trial at a59cd87,
 the fold, took 14 min 56 s beside other runs, and one at 572ab9b, with the
 group's pins frozen and R21's records, took 14 min 50 s beside other runs.
 Each ended with ``ci: 10 passed, 0 failed``.
+A trial at 2d710ba, release 2.0's commit, ran beside the release run R24
+at a lower priority and took 19 min 4 s, ending with ``ci: 10 passed, 0
+failed``. The group's bench checks, with the mutants on the gated RTL, took
+19 min of it; every other step ended by the fifth minute.

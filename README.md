@@ -10,62 +10,83 @@ into eight landing banks, which the tile core reads through a 128-bit port.
 Configuration is an AXI4-Lite register block at 500 MHz, whose `irq` output
 reports the tiles' errors and, since release 1.1, the end of an exchange.
 
-![agu_group routed, with its eight tiles, the folded design before any clock gate (run R21)](doc/agu_group_final.png)
+![agu_group routed, with its eight tiles and their clock gates (run R23)](doc/agu_group_final.png)
 
-## Status: revision B under way
+## Release 2.0: clock gating for power
 
-Revision B recovers power by gating clocks, toward release 2.0. Its first
-step has landed: ECO 1, the exchange-end interrupt, is folded into `rtl/`,
-`tb/` and `model/` exactly as its patch had it (222d17a), and the ECO's
-patch, stage, sign-off configuration, make targets and CI steps are
-retired (41e84af). The bench is release 1.1's with ECO 1 in it, and it is
-locked for the power work. No clock gate is in the RTL yet.
+Release 2.0 is revision B: release 1.1 with ECO 1 folded into the RTL and
+clock gates wherever an enable exists. Each of a tile's eleven SRAMs is
+clocked through its own gate on the signal that drives its `ce_in`, and
+20 register gates in each tile and 6 in the group serve the register banks
+that hold still for most cycles, each enabled by its load ORed with its
+domain's synchronized reset. Every gate is the wrapper `agu_clock_gate`
+around the kit's integrated clock gate, with `scan_en` on its test pin, so
+no port, pin or mode changes and both hand-off LEFs are byte-equal to
+release 1.1's. The plan gives the gates and their enables (Clock gates,
+Clock gates in the layout), and the review findings P1 to P5 what each
+fix covers.
 
-The folded design was then laid out by the release flow from a clean
-checkout and signed off whole (`make signoff`, run R21 at f84c37b,
-`runs/r21_baseline.rst`). The group's signal pins are now placed from a
-table written from release 1.1's hand-off LEF, since a first run (R20)
-showed the pin placer moving 709 of them with the folded netlist; the
-group's LEF is again byte-equal to release 1.1's. Every check passed at
-both levels but the power goals, which stand pending, so the head is not
-signed off:
+Status: release 2.0 is the commit 8a71188, built from a clean checkout and
+signed off under the command's release bars at both levels (R24), with the
+power goals met: the tile takes 42.34 mW against its goal of 51.4 mW and
+the group 353.50 mW against 426.8 mW, 34% under release 1.1. Idle power by
+the project's script fell 82% at the tile and 81% at the group.
 
 ```
-SIGNOFF OPEN agu_tile (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF OPEN agu_group (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
-make signoff: 11 passed, 0 failed
-handoff-check: the group's LEF equals release 1.1's
+SIGNOFF PASS agu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+SIGNOFF PASS agu_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
 ```
 
-The group's `levels` check is open only because the tile's run is. The
-tile's layout is release 1.1's, file for file. The folded group has flat
-setup +49.6 ps at SS and hold +10.1 ps at FF, +56.1 ps and +13.5 ps on the
-tile's views, core_clk skew 70.2 ps at SS, and 7.71% of its own cell area in
-hold buffers (R21).
+The first release run, at 2d710ba, passed every check of both levels but
+the group's record: its cell area was recorded from the group before the
+trunk margin change of 7f06ef6, 2.1% smaller. 8a71188 renews that figure
+and changes nothing else. What is open: `make release` at
+8a71188 has no closing line yet. Its second half, `make signoff` (both whole
+runs again without the release bars, flat timing, the block targets, scan
+shift, the four-state runs, idle power and the hand-off), was cut short by
+the end of the session that ran it. Every one of those scripts passed in
+R23 on layouts equal file for file to the release run's, with `make
+handoff-check` showing both LEFs equal to release 1.1's. A whole `make
+release` at 8a71188, or at the head, which changes only documents, is the
+next step, about 2 h 10 min.
 
-The power goals are the specification's: 51.4 mW for the tile and
-426.8 mW for the group at the workload, about 20% under release 1.1. Both
-stand in `signoff/pending` with their figures until the gates are in. The
-project's own idle power script (`make idle-power-tile`,
-`make idle-power-group`) measures both clocks running after reset and
-configuration, with no arrival, read or AXI access, on the routed netlists
-at TT. Revision B aims at 40% under release 1.1's idle power on the same
-script.
+| power at the workload, TT, mW | tile R21 | tile R24 | group R21 | group R24 | goal |
+|---|---|---|---|---|---|
+| `power_mw` | 64.83 | 42.34 | 533.37 | 353.50 | tile 51.4, group 426.8 |
+| clock network | 2.70 | 1.93 | 2.83 own | 2.81 own | |
+| sequential | 6.40 | 4.49 | 5.32 own | 5.13 own | |
+| combinational | 2.65 | 2.72 | 6.55 own | 6.87 own | |
+| macro: SRAMs at the tile, tiles at the group | 53.08 | 33.20 | 518.66 | 338.69 | |
+| of it the landing banks (8 x fakeram_256x64) | 38.72 | 26.86 | | | |
+| of it the descriptor SRAMs (2 x fakeram7_128x64) | 8.04 | 2.71 | | | |
+| of it the staging SRAM (fakeram7_64x256) | 6.32 | 3.63 | | | |
+| leakage | 1.44 | 1.43 | 0.006 own | 0.009 own | |
+| idle power, the project's script, TT | 39.25 | 6.94 | 320.24 | 61.95 | 40% under release 1.1 |
 
-| power, mW (R21, no gate yet) | tile | group | goal |
-|---|---|---|---|
-| `power_mw` at the workload, TT | 64.83 | 533.37 | tile 51.4, group 426.8 |
-| clock network | 2.70 | 2.83 own | |
-| sequential | 6.40 | 5.32 own | |
-| combinational | 2.65 | 6.55 own | |
-| macro: SRAMs at the tile, tiles at the group | 53.08 | 518.66 | |
-| of it SRAM clock energy (11 macros x 2.69) | 29.71 | | |
-| leakage | 1.44 | 0.006 own | |
-| idle power, project's script, TT | 39.25 | 320.24 | group 192.2 (40% under release 1.1's 320.40) |
+The idle figures of release 2.0 come from R23's runs of the script on the
+same layouts.
 
+The gates' enable duty at the workload (`make gate-duty`, from the tile's
+sign-off activity, R23) is 44.85% at each landing bank, 1.03% at each
+descriptor SRAM and 0.00% at the staging SRAM; of the register gates only
+the tile's response register (22.4%) opens in more than 2.2% of cycles.
 The kit's SRAM views charge 1.345 pJ at every clock edge whatever `ce_in`
-does, so the SRAM figures are estimates and likely an upper bound on what
-gating would save with a compiled macro.
+does, so the SRAM figures rest on that model: they are estimates, and
+likely an upper bound on what gating saves with a compiled macro.
+
+| layout figure | tile R21 | tile R23 | group R21 | group R23 |
+|---|---|---|---|---|
+| cell area, own cells | 4,480.6 um2 | 4,576.7 um2 | 2,558.4 um2 | 2,674.4 um2 |
+| hold buffers, share of own cell area | 5.48% | 6.43% | 7.71% | 8.45% (block 6.57%) |
+| clock tree buffers and inverters | 283, 45.9 um2 | 218, 47.3 um2 | 268, 56.2 um2 | 251, 57.9 um2 |
+| clock gates | 0 | 31, 12.9 um2 | 0 | 6, 3.8 um2 |
+| flat func setup at SS, hold at FF | | | +49.6, +10.1 ps | +11.8, +9.1 ps |
+| core_clk skew at SS, flat, port registers included | | | 70.2 ps | 88.8 ps |
+
+R21 is the folded design before any gate (f84c37b). Its clock cells come
+from its layouts rebuilt from that commit (`make clock-cells`), since its
+record did not list them, and its tile's hold-buffer share is R19's, whose
+tile layout R21 reused file for file.
 
 ## Releases
 
@@ -74,52 +95,80 @@ commit. To rebuild one, check out its commit into a clean folder and run
 `make release` there with an empty `build/` and home: it builds every
 level from RTL to GDS and runs the sign-off command's release bars and then
 `make signoff` with the records compared. At 8bc4434 that builds release
-1.0's group and then ECO 1 on its routed database, as R19 did.
+1.0's group and then ECO 1 on its routed database, as R19 did. From
+release 2.0 the hand-off (`make handoff`, then `make handoff-check`) also
+shows both LEFs byte-equal to release 1.1's.
 
 | release | commit | what | run |
 |---|---|---|---|
 | 1.0 | 53e2efe | both levels from RTL, signed off | R17 |
 | 1.1 | 8bc4434 | ECO 1 on release 1.0's group database, signed off | R19 |
+| 2.0 | 8a71188 | revision B: ECO 1 folded into the RTL, clock gates (31 in each tile, 6 in the group), both levels from RTL, signed off | R24 |
 
-## Release 1.1 against its targets
+## Release 2.0 against its targets
 
-These are release 1.1's figures, from its release run R19 (`make release`
-on a clean checkout of 8bc4434, `runs/r19_release.rst`), which gave SIGNOFF
-PASS for the tile, the release 1.0 group and ECO 1. The group rows are
-those of the ECO's layout.
+These are release 2.0's figures. The sign-off figures come from the
+release runs R24 (`make release` on clean checkouts, `runs/r24_release.rst`),
+and the project's own scripts' from R23's last runs, on layouts equal file
+for file to the release runs' (`runs/r23_gated_layout.rst`). Release 1.1's
+table is in its record, `runs/r19_release.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | tile +64.5 ps setup at SS, +9.1 ps hold at FF; group on the tile's views +42.9 ps setup at SS, +6.2 ps hold at FF | R19 |
-| flat timing, func | met at SS and FF | setup +29.7 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R19 |
-| flat timing, shift | met at SS and FF | setup +735.1 ps at SS, hold +30.3 ps at SS and +10.1 ps at FF | R19 |
-| ECO 1 paths | met at SS and FF | every path through the 11 new cells: setup +224.6 ps or more at SS, hold +25.2 ps or more at FF | R19 |
-| ECO 1 targets | cells moved 0, removed 0, added 22 or fewer, nets rerouted 64 or fewer | 0, 0, 11, 39 | R19 |
-| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run, on the RTL and on the routed netlist | R19 |
-| context update | one cycle | met: the tile bench checks every pair of consecutive cycles of a context, at every beat count and dimension wrap, against the model | R19 |
-| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R19 |
-| tile utilization at RTL freeze | 54% | 53.96% at the floorplan (55.0% placed, 56.2% final) | R19 |
-| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R19 |
-| insertion, core_clk | 595 ps or less | 427.3 ps at SS, 280.0 ps at FF, flops and SRAM pins, flat | R19 |
-| insertion, cfg_clk | 714 ps or less | 471.1 ps at SS, 303.0 ps at FF, flat | R19 |
-| skew across the block | 100 ps or less | core_clk 77.4 ps at SS and 44.9 ps at FF with the port registers; cfg_clk 11.9 ps at SS and 6.2 ps at FF | R19 |
-| hold buffers | under 10% of cell area, at each level | tile 5.48%, group's own cells 8.14%, block 5.66% | R19 |
-| SLVT share | 28% of cells or less | 3.85% of the block | R19 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.47%, group 0.70% with each tile's current from its own run | R19 |
-| die area | tile 22,473 um2, group 230,481 um2 | 22,472.97 and 230,479.79 um2, as in release 1.0 | R19 |
-| tile cells | about 24,000 as placed | 31,773 final without the 2,696 taps, 26,345 synthesized, 4 contexts | R17 |
-| group cells | about 13,000 | 15,631 own cells final without taps, of them 2,376 hold buffers and 11 from ECO 1; 269,815 in all with the eight tiles | R19 |
-| coverage | 90% lines and branches | tile 100% lines, 99.5% branches; group with ECO 1 99.4% lines, 97.9% branches | R19 |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 20 of 20, group with ECO 1 30 of 30 and 19 of 20; both survivors proven unobservable at the ports | R19, R13 |
+| core_clk | 1.0 GHz | tile +33.0 ps setup at SS, +8.9 ps hold at FF; group on the tile's views +32.8 ps setup at SS, +8.2 ps hold at FF | R24 |
+| flat timing, func | met at SS and FF | setup +11.8 ps at SS, hold +33.1 ps at SS and +9.1 ps at FF | R23 |
+| flat timing, shift | met at SS and FF | setup +743.0 ps at SS, hold +33.1 ps at SS and +9.1 ps at FF | R23 |
+| power at the workload (goals) | tile 51.4 mW, group 426.8 mW | tile 42.34 mW, group 353.50 mW | R24 |
+| idle power, the project's script | 40% under release 1.1 (tile 23.6, group 192.2 mW) | tile 6.94 mW, group 61.95 mW | R23 |
+| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run | R24 |
+| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R24 |
+| tile utilization at RTL freeze | 54% | 53.98% at the floorplan (55.03% placed, 56.68% final) | R23 |
+| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R23 |
+| insertion, core_clk | 595 ps or less | 457.6 ps at SS, 286.9 ps at FF, flops and SRAM pins, flat | R23 |
+| insertion, cfg_clk | 714 ps or less | 460.5 ps at SS, 298.2 ps at FF, flat | R23 |
+| skew across the block | 100 ps or less | core_clk 88.8 ps at SS and 43.0 ps at FF with the port registers; cfg_clk 45.7 ps at SS and 29.3 ps at FF | R23 |
+| hold buffers | under 10% of cell area, at each level | tile 6.43%, group's own cells 8.45%, block 6.57% | R23 |
+| SLVT share | 28% of cells or less | 1.75% of the block | R23 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.40%, group 0.67% with each tile's current from its own run | R24 |
+| die area | tile 22,473 um2, group 230,481 um2 | 22,472 and 230,480 um2, as in release 1.x | R24 |
+| hand-off LEF | equal to release 1.1's | both LEFs byte-equal (`make handoff-check`) | R23 |
+| tile cells | about 24,000 as placed | 32,428 final without the 2,696 taps, 26,060 synthesized | R23 |
+| group cells | about 13,000 | 16,515 own cells final without taps, of them 2,524 hold buffers; 275,939 in all with the eight tiles | R23 |
+| coverage | 90% lines and branches | tile 100% lines, 99.2% branches; group 99.4% lines, 97.4% branches | R24 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 19 of 20 (survivors 26 and 104), group 30 of 30 and 19 of 20 (survivor 111); 26 proven unobservable, 104 a listed bench miss, 111 the started_q condition that `make proof-desc-read` proves unobservable (R13's 105), and proven equivalent by the command in the CI set's run of the same RTL | R24, R22 |
 
 What stays open: the known weaknesses, each with its cause, found by the
 checks or by reading them.
 
-- The power goals are missed at both levels until the clock gates are in
-  (`signoff/pending`, R21).
-- The tile's pins are not frozen as the group's are. Its layout is still
-  release 1.1's, so its LEF is too, but a tile netlist that changes would
-  have its pins placed afresh.
+- Survivor 104 of the tile's mutants (the descriptor commit condition
+  stuck at 1) is seen at the ports: after a write of only some of words 0
+  to 2 of a slot, an arm of that slot is refused by the design and taken by
+  the mutant (`make proof-desc-commit`, R22, a bounded run of 16 cycles).
+  No run of the locked tile bench writes a slot partly and then arms or
+  reads it, so the mutant stands as a listed bench weakness. Survivor 26
+  is proven unobservable (`make proof-staging-free`). The group's survivor
+  111 in the release runs, the read-data load condition `started_q` stuck at
+  1, is R13's 105 and proven unobservable (`make proof-desc-read`); the
+  CI set's run of the same RTL proved it equivalent and left none.
+- The core_clk skew across the block is 96.1 ps at SS against the limit of
+  100 ps (R23). The tile's registers and SRAMs spread over 48.9 ps, the
+  latest an SRAM or address-stage flop, and the ingress bay leads the
+  group's mean by 36 to 41 ps, as its budget needs.
+- The AXI4-Lite capture gate's 48 flops span 155 um and clock 21 ps after
+  the stations' target at SS (472.0 against 450.9 ps), since a tap can only
+  be delayed; cfg_clk's skew is 44.8 ps at SS (R23).
+- The core_clk skew moved from 96.1 ps to 88.8 ps at SS when the group was
+  rebuilt with the wider trunk slew margin (R23), a change that touches no
+  clock net; the cause has not been traced.
+- The hand-off's resolved constraints hold for the release layouts only,
+  since every port budget is written as a number against the reference
+  register that the layout gave.
+- The group's record was renewed for its placement figures alone (8a71188);
+  its other figures are R23's, and stayed within the record check's 2% in
+  the release runs.
+- The fast-only hold repair of the group's inputs (R23) put its buffers on
+  the ingress paths, whose flat setup at SS fell from +49.6 ps (R21) to
+  +11.2 ps.
 - The idle power script prices four-state simulation, in which registers
   without a reset stay unknown (about a quarter of the tile's nets through
   the window); those nets count as not switching.
@@ -156,13 +205,14 @@ checks or by reading them.
   group-hold-corners`, on R16's database). The other 3.1 ps down to the
   sign-off figure have not been traced. The same offset flatters the
   flow's view of every input whose budget counts from a reference register.
-  Revision B repairs input hold in a fast-only session. Flat timing has no
-  hold under +10.1 ps.
-- Two mutants survive, above the bars: the tile's 25 and the group's 105.
-  Each is proven unobservable at its level's ports (`make
-  proof-staging-free`, `make proof-desc-read`, run R13), the first under
-  the tile's order of `stage_valid` after `lane_valid`, which the proof
-  assumes for the staging block alone.
+  Release 2.0 repairs hold in a session with the fast corner alone, ahead
+  of global routing (R23). Flat timing has no hold under +9.1 ps.
+- The proofs of R13 and R22 treat each clock gate as a load enable on
+  `core_clk`, and leave out the modules' own checks and the SRAM wrappers'
+  clock checks, which the formal frontend cannot take. `make
+  proof-staging-free` proves survivor 26 under the tile's order of
+  `stage_valid` after `lane_valid`, which it assumes for the staging block
+  alone.
 - The 584 ingress bits still carry about 3.5 hold buffers each. Their
   budget counts from the group's mean arrival with no reconvergence credit
   between the reference register and the bay, so the derates of the whole
@@ -195,11 +245,10 @@ checks or by reading them.
   of each of its supply shapes, so the tile's LEF gives its supply straps as
   10.8 um segments (R09). The drop inside the tile comes on top of the
   group's.
-- CI time depends on the machine: a trial of 87fb513 beside R16 took
-  15 min 47 s, and one of b2c11ba alone 16 min 5 s, within the aim of 20
-  minutes, where the same steps at efd7979 took 25 min 21 s on the machine
-  that this one replaced. The group's bench checks take nearly all of it,
-  and the other steps end by the sixth minute.
+- CI time depends on the machine and its load: the trial of 2d710ba took
+  19 min 4 s beside the release run, within the aim of about 20 minutes,
+  where trials before the gates took 14 min 50 s to 16 min 5 s. The group's bench checks, mutants included, take nearly all of
+  it, and the other steps end by the fifth minute.
 
 ## Building and testing
 
@@ -213,10 +262,10 @@ checks take longest, so they run alone on eight threads at normal priority,
 while the other steps run three at a time on four threads each at a lower
 priority. A step that fails doesn't stop the others. The last line counts
 the steps that passed and names those that failed, and `make ci-fails`
-shows it naming one. Trials of a59cd87, the fold with the ECO retired, and
-of 572ab9b, with the group's pins frozen (`.ci/run` on a clean clone, empty
-home), each ended `ci: 10 passed, 0 failed`, in 14 min 56 s and 14 min 50 s
-beside other runs.
+shows it naming one. A trial of 2d710ba, release 2.0's commit (`.ci/run` on a
+clean clone, empty home), ended `ci: 10 passed, 0 failed` in 19 min 4 s,
+beside the release run R24 at a lower priority. The group's bench checks
+took nearly all of it.
 
 | target | what it does |
 |---|---|
@@ -230,15 +279,19 @@ beside other runs.
 | `make reset-x-tile`, `make reset-x-group` | four-state runs: every control output known after reset, and every clock gate's latch and output known at both clock phases; `make reset-x-fails` shows them fail on a register without reset and on a gate whose enable is cut |
 | `make idle-power-tile`, `make idle-power-group` | idle power at TT on the routed netlists: reset, configuration, then 200 cycles with no arrival, read or AXI access, simulated for the activity; `make idle-power-fails` shows the script fail on a missing dump and on a stopped clock |
 | `make power-breakdown` | each level's sign-off power by group and by SRAM kind, from its last whole run; `make power-breakdown-fails` shows it fail |
-| `make handoff` | GDS, LEF, Liberty models by mode and corner, netlists, SPEF, SDC and insertion tables in `build/handoff` (`doc/handoff.rst`); `make handoff-check` loads them and compares the group's and the tile's LEFs with release 1.1's by their SHA-256, `make handoff-check-fails` shows it fail |
+| `make gate-duty` | the enable duty of every clock gate at the workload, from the tile's last whole run, with each SRAM gate's macro kind; `make gate-duty-fails` shows it refuse an activity file without `core_clk` |
+| `make tile-sram-hold` | hold at every SRAM input of the routed tile, at FF and at SS, a session a corner |
+| `make clock-cells` | buffers, inverters and clock gates on the clock nets of each routed level, with their area |
+| `make handoff` | GDS, LEF, Liberty models, resolved constraints by mode and corner, netlists, SPEF and insertion tables in `build/handoff` (`doc/handoff.rst`); `make handoff-check` loads them and compares the group's and the tile's LEFs with release 1.1's by their SHA-256, `make handoff-check-fails` shows it fail |
 | `make handoff-insertion-doc RUN=R16` | writes `doc/insertion.rst` from the hand-off's insertion tables |
 | `make bench-latency-fails`, `make bench-walk-fails`, `make bench-walk-cases-fails` | the benches' latency and walk checks on copies of the RTL or bench with one stage more, a late walk update or no directed walk window, each of which must fail (simulator; not in CI) |
 | `make bench-end-fails` | the group bench's checks of the exchange-end interrupt in 18 runs on bad copies of the RTL or bench, each of which must fail (simulator; not in CI); the two listed misses stand as targets of their own outside it |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command whole for the tile and the group, and the scripts above; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
 | `make group-hold-corners` | hold from the routed group's input ports at FF, read with the fast corner alone and with both corners in one session |
 | `make release` | the sign-off command's release bars for the tile and the group (`--release`, nothing may stand open), each in its own folder under `build/signoff`, and then `make signoff` without `SIGNOFF_RECORD` |
-| `make proof-desc-read` | the proof that the group's surviving mutant 105 changes no output of the group, with two tasks that must fail (needs SymbiYosys and Yices; not in CI) |
-| `make proof-staging-free` | the proof that a staging slot is never freed while a write is pending, which makes the tile's surviving mutant 25 equivalent (needs SymbiYosys and Yices; not in CI); `make proof-staging-free-fails` shows it fail without the tile's lane order |
+| `make proof-desc-read` | the proof that release 1.x's group survivor 105 changes no output of the group, with two tasks that must fail (needs SymbiYosys and Yices; not in CI) |
+| `make proof-staging-free` | the proof that a staging slot is never freed while a write is pending, which makes the tile's surviving mutant 26 equivalent (needs SymbiYosys and Yices; not in CI); `make proof-staging-free-fails` shows it fail without the tile's lane order |
+| `make proof-desc-commit` | a bounded miter of the tile against a copy with mutant 104, which finds the difference at the ports in 14 cycles, and the unchanged copy, which must agree for 16 (needs SymbiYosys and Yices; not in CI) |
 | `make model` | the Murphi models of the sequencer and its pipeline (needs Debian's `rumur`; not in CI) |
 
 The project needs the `signoff` command, which is its sign-off: only
@@ -258,5 +311,8 @@ in `tools/README.rst`. `build/` is a scratch folder and is never committed.
 - `doc/integration.rst`: the notes for chip integration.
 - `doc/insertion.rst`: clock insertion per tile and per SRAM, generated.
 - `runs/`: the run table and a record of each run that decided something;
-  `runs/r18_eco1.rst` covers ECO 1, and `runs/r20_fold_baseline.rst` and
-  `runs/r21_baseline.rst` the folded design before any gate.
+  `runs/r18_eco1.rst` covers ECO 1, `runs/r20_fold_baseline.rst` and
+  `runs/r21_baseline.rst` the folded design before any gate,
+  `runs/r22_mutant_survivors.rst` the gated RTL's survivors,
+  `runs/r23_gated_layout.rst` the gated layouts and
+  `runs/r24_release.rst` release 2.0's run.
