@@ -151,7 +151,8 @@ The tile has ``core_clk``, a synchronous ``core_rst_n``, the ingress
    * - ``cfg_rsp_valid``
      - out
      - 1
-     - one-cycle response, one or more cycles after the request
+     - one-cycle response, raised at the 1st to 13th edge after the one
+       that samples the request
    * - ``cfg_rsp_rdata``
      - out
      - 32
@@ -163,7 +164,8 @@ The tile has ``core_clk``, a synchronous ``core_rst_n``, the ingress
    * - ``stat_done``
      - out
      - 1
-     - nothing armed, bound or staged and no beat in the pipeline
+     - nothing armed, bound or staged and no beat in the pipeline. Beats of
+       tags that are not armed in the tile do not count.
    * - ``stat_err``
      - out
      - 1
@@ -172,6 +174,14 @@ The tile has ``core_clk``, a synchronous ``core_rst_n``, the ingress
 A request that arrives while another is outstanding is outside the
 protocol. Every input of the tile is registered before use, and every
 output comes from a register.
+
+Most accesses are answered at the first edge after the one that samples the
+request. A read of ``WINDOW_MAP`` gathers one entry of the window table a
+cycle and is answered at the 13th. An arm is answered at the 3rd, or up to
+four edges later while it is held (Arm, bind and retire). A descriptor access
+is answered at the 5th, and one edge later for each bind that needs the
+descriptor memories when the access would start. Each waiting window binds
+once, so at most eight such binds come in a row.
 
 Exchange ingress
 ----------------
@@ -299,7 +309,8 @@ memory at a closed window's addresses.
      - not armed
    * - 1
      - ``CFG_REFUSED``
-     - a descriptor write to a slot in use, or an unmapped tile address
+     - a descriptor write to a slot in use, or any access (read or write)
+       to an unmapped tile address
      - no change
    * - 2
      - ``DESC_BAD``
@@ -324,8 +335,9 @@ memory at a closed window's addresses.
      - no change
    * - 7
      - ``BANK_CONFLICT``
-     - two lanes of one cycle address one bank; the lower lane is written
-       and the higher is dropped
+     - two lanes walked in one cycle, new or replayed, address one bank;
+       the lower lane is written and the higher is dropped, but still takes
+       its walk step
      - no change
 
 A beat that arrives one cycle after its window's last beat sets
@@ -334,6 +346,10 @@ clear and is ignored without a flag, like a beat of a tag that is not armed
 in the tile. Between these the flag is not specified. After a close, a beat
 of the closed window may set ``LATE_BEAT`` for six cycles, and is ignored
 after that.
+
+A staged lane contends for a bank in the cycle in which it is replayed, not
+when it is staged. Because a beat dropped by ``BANK_CONFLICT`` still takes
+its walk step, the later beats of its window keep their addresses.
 
 Compiler rules
 --------------
@@ -344,11 +360,13 @@ lands every element at edge 8.
 1. A window occupies a context from its first beat until six cycles after
    its last beat, both counted at the group's ``xin`` pins. A tile never has
    more occupied contexts than ``NUM_CONTEXTS`` (4 in this design).
-2. A window whose context is free when it is armed may send its first beat
-   in the cycle after the write response (``axi_bvalid``) of its arm. At a
-   tile's own ports this is three cycles after its ``cfg_rsp_valid``. One
-   that waits for a context takes the oldest retiring window's context and
-   may start six cycles after that window's last beat, which is rule 1.
+2. A window whose context is free when it is armed may have its first beat
+   sampled at the ``xin`` pins at the second ``core_clk`` edge after the one
+   at which the write response (``axi_bvalid``) of its arm is first high. At
+   a tile's own ports it may be sampled at the fourth edge after the one that
+   raises the arm's ``cfg_rsp_valid``. One that waits for a context takes the
+   oldest retiring window's context and may start six cycles after that
+   window's last beat, which is rule 1.
 3. In one cycle, at most four streams carry windows armed in one tile, and
    the four beats that a tile takes lie in distinct banks.
 4. A tile that holds staged rows needs, before ``EXCH_CLOSE`` is written,
@@ -389,6 +407,13 @@ with ``axi_wstrb`` other than 4'b1111, any access to an unmapped address, a
 write of a read-only group register and a read of ``EXCH_CLOSE`` get SLVERR
 (``2'b10``), change nothing and read 0. Otherwise the response
 is OKAY (``2'b00``) unless the tile refuses the access.
+
+Counted in ``cfg_clk`` cycles from the edge at which the address is accepted
+to the edge that raises ``axi_bvalid`` or ``axi_rvalid``, an access to a tile
+is answered in 4 to 10 cycles, which follow from the tile's own response time
+(Ports of the tile). A ``GROUP_STATUS`` read or an ``EXCH_CLOSE`` write is
+answered in 1 cycle. An ``IRQ_ENABLE`` access and an access that the group
+refuses are answered at the edge that accepts the address.
 
 .. list-table::
    :header-rows: 1
@@ -451,17 +476,30 @@ Tile registers, by byte offset inside the tile's 4 KB:
      - bits 7:0 tag of the first window flag (bits 2 to 7) since ``ERROR``
        was last all clear, bit 8 valid; bits 7:0 read 0 while bit 8 is 0;
        of several flags in one cycle, the lowest bit and then the lowest
-       lane gives the tag
+       lane gives the tag. For ``BANK_CONFLICT`` the tag is the dropped
+       lane's window, and for ``LANE_OVERFLOW`` the window of the lowest
+       dropped stream.
 
 Unused bits of every register read 0. A write to a read-only tile register
 (``WINDOW_MAP``, ``STATUS``, ``ERROR_TAG``) is ignored and answered OKAY, and
 a read of ``ARM`` returns the waiting count.
 
+An armed window counts as waiting in ``ARM`` until it binds, and as a bound
+context in ``STATUS`` bits 11:8 from then on. A window whose context is free
+binds by the cycle in which rule 2 of the compiler rules lets its first beat
+arrive. A read before that may find the window in either count or in both.
+
+``STATUS`` bits 22:16 count a staged row from the sixth edge after the one
+that samples its beats at the tile's ``xin`` pins, which is the eighth after
+the group's pins. The row is counted until the edge before the one at which
+the beats of its last replay are written into the banks.
+
 Descriptor writes of words 0 to 2 go to a holding register that all slots
-share, so the slot named by those writes has no effect. A write of word 3 of
-slot S commits the holding register's three words and word 3 to slot S in
-one cycle, since the memories have no write mask. A core reset clears the
-holding register to zero. A descriptor write to a
+share, and the slot that such a write names decides only whether the write
+is refused. A write of word 3 of slot S commits the holding register's three
+words and word 3 to slot S in one cycle, since the memories have no write
+mask. The commit leaves the holding register unchanged. A core reset clears
+the holding register to zero. A descriptor write to a
 slot whose tag T or T xor 0x80 is armed is refused with SLVERR and sets
 ``CFG_REFUSED``, and the holding register is not changed. A read of a slot
 not written since the last core reset returns 0. A descriptor read waits for
@@ -471,8 +509,10 @@ The exchange
 ------------
 
 ``sync_req`` is high when the exchange has been closed by a write to
-``EXCH_CLOSE`` and every tile's ``stat_done`` is high. It rises no earlier
-than the cycle after the last landing of the exchange, and stays high until
+``EXCH_CLOSE`` and every tile's ``stat_done`` is high. It rises at the fourth
+edge after the one at which the last element of the exchange is written into
+its bank, or one cycle after the write response of ``EXCH_CLOSE`` rises if
+that comes later. It stays high until
 the next arm write to any tile (accepted or refused), or a core reset, which
 also clear the closed bit. A tile's ``stat_done`` falls
 within two cycles of an accepted arm, so an exchange that is closed after its
@@ -506,6 +546,15 @@ at which ``irq`` does the same at its pin.
 Both counts occur for the rise, because the last landing of an exchange can
 fall in either phase of ``cfg_clk``.
 
+The tile error terms reach the cfg half through the same kind of register.
+Counted from the ``core_clk`` edge at which a tile's ``stat_err`` changes,
+which is the edge at which its ``ERROR`` register changes, ``irq`` follows
+after 4 cycles when that edge is a rising edge of ``cfg_clk_out`` and after 3
+when it is a falling edge. This holds for a flag that is set and for one that
+is cleared. A write of ``ERROR`` that clears the last enabled flag lowers
+``irq`` at the edge at which its write response rises, unless the exchange-end
+term holds it.
+
 The term is a level and cannot be acknowledged. It holds ``irq`` high until
 ``sync_req`` falls at the next arm write or at a core reset, and ``irq`` then
 falls as the table gives. After an arm, ``irq`` is low by the time the arm's
@@ -515,9 +564,9 @@ The interrupt handler therefore writes ``IRQ_ENABLE`` with bit 8 clear, and
 sets bit 8 again only after the write response of the next arm, by which
 time ``irq`` has fallen. Bit 8 set again earlier, while ``sync_req`` is still
 high, raises ``irq`` again for the exchange that was already handled. A write
-of bit 8 acts on ``irq`` one ``cfg_clk`` cycle after its write response
-rises, so a write that clears the bit lowers ``irq`` then unless an enabled
-tile error holds it.
+of ``IRQ_ENABLE`` acts on ``irq`` one ``cfg_clk`` cycle after its write
+response rises, for bits 7:0 as for bit 8, so a write that clears bit 8
+lowers ``irq`` then unless an enabled tile error holds it.
 
 Where requests meet
 -------------------
@@ -532,8 +581,12 @@ Where requests meet
      - crossbar write, read port
      - the write wins; the read waits
    * - landing bank
-     - two lanes in one cycle
+     - two lanes walked in one cycle
      - the lower lane is written; the higher is dropped, ``BANK_CONFLICT``
+   * - landing word
+     - beats of two windows
+     - the beat that lands last stays; a staged beat may land before or after
+       a later beat of another window, so that order is free
    * - descriptor memories
      - bind read, configuration access
      - the bind wins; the configuration access waits

@@ -454,11 +454,11 @@ freeze. With A_c the placed standard-cell area of a tile, the core area is
 173.8 um wide, which sets the tile's width at about 175 um. The height
 follows from the area.
 
-RTL freeze. The RTL is frozen at commit 5c11ad3, the last commit that
-changes ``rtl/``. At that commit the tile synthesizes to 26,345 cells and
-its floorplan, with scan flops, is at 53.96% utilization, which gives the
-outline below. Later RTL changes need a reason from a report, a review or a
-failing test, recorded in ``runs/``.
+RTL freeze. The freeze at commit 5c11ad3 fixed the outline below. At that
+commit the tile synthesizes to 26,345 cells and its floorplan, with scan
+flops, is at 53.96% utilization. Later RTL changes kept the outline, and each
+needs a reason from a report, a review or a failing test, recorded in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
