@@ -60,6 +60,7 @@
       "+test=stalls",
       "+test=cfgreset",
       "+test=corereset",
+      "+test=shortreset",
       "+test=sync",
       "+test=errors",
       "+test=config",

@@ -28,6 +28,7 @@ module agu_axi_master (
   int unsigned data_lag = 0;          // cycles from the start to wvalid
   int unsigned address_lag = 0;       // cycles from the start to awvalid
   int unsigned timeout_cycles = 4000;
+  bit          ready_after_abort = 0;  // bready or rready stays high after a reset aborts the access
   int unsigned errors = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -130,7 +131,7 @@ module agu_axi_master (
           aborted = 1;
         end
         @(negedge clk);
-        bready = (handshake || aborted) ? 1'b0 : response_ready();
+        bready = handshake ? 1'b0 : aborted ? ready_after_abort : response_ready();
       end
     end
     write_busy = 0;
@@ -189,7 +190,7 @@ module agu_axi_master (
           aborted = 1;
         end
         @(negedge clk);
-        rready = (handshake || aborted) ? 1'b0 : response_ready();
+        rready = handshake ? 1'b0 : aborted ? ready_after_abort : response_ready();
       end
     end
     read_busy = 0;

@@ -289,6 +289,55 @@ module agu_group_tb;
   logic [1:0]  inflight_response;
   bit          inflight_aborted;
 
+  // READS ACROSS A SHORT CORE RESET
+  localparam int READ_READY_EARLY = 0;
+  localparam int READ_VALID_EARLY = 1;
+  localparam int READ_READY_LATE = 2;
+  localparam int READ_LOST = 3;
+  bit          short_reads = 0;            // every port asks every cycle for rows of known contents
+  int          known_rows [8][$];
+  int          known_next [8];
+  logic        core_pin_last = 1'b1;
+  longint      read_reset_n = -1;          // first edge of the last core reset that sampled the pin low
+  longint      read_reset_r = -1;          // first edge after it that sampled the pin high
+  longint      read_drop_before = -1;      // a request taken before this edge may be lost to that reset
+  bit [7:0]    read_ready_back = '0;
+  bit [7:0]    read_fault_ports [4];
+  int          read_faults [4];
+  string       read_group = "";
+  int          read_resets = 0;
+  int          reads_near_reset = 0;       // taken from edge n+2 to n+12
+  int          reads_dropped = 0;
+  int          dropped_earliest;           // edges of the dropped requests, counted from n
+  int          dropped_latest;
+
+  // CFG RESET UNDER AN ACCESS
+  bit          stale_watch = 0;
+  longint      stale_first = -1;           // first cfg_clk_out rising edge that sampled cfg_rst_n low
+  bit          stale_reported = 0;
+  string       stale_access;
+
+  // RESET LATENCIES
+  // Outputs watched: rd_req_ready[7:0], rd_rsp_valid[7:0], awready, wready, arready, bvalid, rvalid.
+  // Handshakes watched: the eight read requests, AW, W and AR.
+  string       watch_name = "";
+  bit          watch_core;
+  bit          watch_cfg;
+  longint      watch_n = -1;
+  longint      watch_r = -1;
+  bit          watch_rising;               // n is a rising edge of cfg_clk_out
+  logic [20:0] watch_level_last;
+  logic [20:0] watch_busy;                 // away from the reset value at n - 1
+  longint      watch_low [21];
+  longint      watch_back [21];
+  logic [10:0] watch_waiting;              // valid already high at r
+  longint      watch_taken [11];
+  bit          last_reset_rising;
+  int          latency_min [string];
+  int          latency_max [string];
+  int          latency_count [string];
+  string       latency_keys [$];
+
   // MONITOR STATE
   bit          bvalid_seen = 0;
   bit          sync_must_be_low = 1;
@@ -941,6 +990,9 @@ module agu_group_tb;
     drive_ingress();
 
     monitor_outputs();
+    watch_stale_responses();
+    watch_reset_edge();
+    watch_read_ports();
     drive_read_ports();
   end
 
@@ -1170,6 +1222,7 @@ module agu_group_tb;
         if (read_outstanding[k].size() == 0) begin
           if (!core_reset_low) fail($sformatf("read port %0d: response with no request outstanding", k));
         end else begin
+          if (short_reads) skip_lost_reads(k, rd_rsp_data[k]);
           if (cycle - read_request_cycle[k][0] < 3) begin
             fail($sformatf("read port %0d: response %0d cycles after its request, three at the earliest", k,
                            cycle - read_request_cycle[k][0]));
@@ -2101,15 +2154,16 @@ module agu_group_tb;
   // cfg_rst_n falls cfg_lead edges before core_rst_n, and then both pins are sampled low at
   // `edges` edges. Each pin rises its lag in edges after the first one to rise. A read of
   // IRQ_ENABLE waits from the start, so the first AXI ready shows when the cfg domain is out of
-  // reset and the core half is idle.
-  task automatic joint_reset(int cfg_lead, int edges, int core_lag, int cfg_lag, bit ended = 0);
+  // reset and the core half is idle. A shift of one edge moves the reset to the other phase of
+  // cfg_clk_out.
+  task automatic joint_reset(int cfg_lead, int edges, int core_lag, int cfg_lag, bit ended = 0, int shift = 0);
     longint first_high;
     int     held_expected;
     longint exit_low;
     longint exit_high;
 
     axi_write(IRQ_ENABLE, 32'h0000_015a, OKAY);
-    wait_cycles(10);
+    wait_cycles(10 + shift);
     if (ended && irq !== 1'b1) fail("irq low at the exchange end with IRQ_ENABLE[8] set, before the joint reset");
     @(negedge core_clk);
     lower_cfg_reset();
@@ -3110,6 +3164,513 @@ module agu_group_tb;
     wait_reads_done();
   endtask
 
+  // SHORT RESETS
+  function automatic string edge_name(longint edge_number, longint base, string base_name);
+    if (edge_number >= base) return $sformatf("%s+%0d", base_name, edge_number - base);
+    return $sformatf("%s-%0d", base_name, base - edge_number);
+  endfunction
+
+  // ROWS OF KNOWN CONTENTS
+  // Up to 64 rows a tile whose two words both hold a checked landing, spread over the memory.
+  // Every bank must hold some, and no two of a tile may hold the same data.
+  task automatic pick_known_rows();
+    for (int k = 0; k < 8; k++) begin
+      bit [3:0] pairs;
+      pairs = '0;
+      known_rows[k].delete();
+      known_next[k] = 0;
+      for (int i = 0; i < ROWS && known_rows[k].size() < 64; i++) begin
+        int row;
+        row = (i * 37) % ROWS;
+        if (model[k].mem_check(2 * row) && model[k].mem_check(2 * row + 1) && !$isunknown(known_row_data(k, row))) begin
+          bit repeated;
+          repeated = 0;
+          for (int j = 0; j < known_rows[k].size(); j++) begin
+            if (known_row_data(k, known_rows[k][j]) === known_row_data(k, row)) repeated = 1;
+          end
+          if (repeated) continue;
+          known_rows[k].push_back(row);
+          pairs[row % 4] = 1'b1;
+        end
+      end
+      if (known_rows[k].size() < 16 || pairs != 4'hf) begin
+        fail($sformatf("shortreset: tile %0d has %0d rows of known contents, bank pairs %b", k, known_rows[k].size(),
+                       pairs));
+      end
+    end
+  endtask
+
+  function automatic logic [127:0] known_row_data(int tile, int row);
+    return {model[tile].mem_word(2 * row + 1), model[tile].mem_word(2 * row)};
+  endfunction
+
+  task automatic keep_reading();
+    while (short_reads) begin
+      for (int k = 0; k < 8; k++) begin
+        while (read_pending[k].size() < 4) begin
+          read_pending[k].push_back(known_rows[k][known_next[k]]);
+          known_next[k] = (known_next[k] + 1) % known_rows[k].size();
+        end
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  // The oldest outstanding request whose row holds the response's data is the one answered. The
+  // requests before it were lost, which a core reset allows only for those taken before its third
+  // edge. With no row matching, the oldest request takes the response and check_row reports it.
+  function automatic void skip_lost_reads(int tile, logic [127:0] data);
+    int answered;
+    answered = -1;
+    for (int i = 0; i < read_outstanding[tile].size() && answered < 0; i++) begin
+      if (known_row_data(tile, read_outstanding[tile][i]) === data) answered = i;
+    end
+    for (int i = 0; i < answered; i++) begin
+      longint taken;
+      int row;
+      taken = read_request_cycle[tile].pop_front();
+      row = read_outstanding[tile].pop_front();
+      void'(read_requested[tile].pop_front());
+      if (taken < read_drop_before) begin
+        if (reads_dropped == 0 || taken - read_reset_n < dropped_earliest) dropped_earliest = int'(taken - read_reset_n);
+        if (reads_dropped == 0 || taken - read_reset_n > dropped_latest) dropped_latest = int'(taken - read_reset_n);
+        reads_dropped++;
+      end else begin
+        note_read_fault(READ_LOST, tile, $sformatf("rd%0d request for row %0d taken at edge %s never answered",
+                                                   tile, row, edge_name(taken, read_reset_n, "n")));
+      end
+    end
+  endfunction
+
+  // The first fault of each kind in a group of resets fails the run at once, and the group's end
+  // gives the counts.
+  function automatic void note_read_fault(int kind, int tile, string what);
+    if (kind != READ_LOST && read_fault_ports[kind][tile]) return;
+    read_fault_ports[kind][tile] = 1'b1;
+    if (read_faults[kind] == 0) fail({read_group, ": ", what});
+    read_faults[kind]++;
+  endfunction
+
+  // From edge n + 2 each read port holds rd_req_ready and rd_rsp_valid low until its ready rises
+  // again, which must be after the pin has risen and within the allowance of a longer reset.
+  task automatic watch_read_ports();
+    if (!short_reads) return;
+    if (core_rst_n === 1'b0 && core_pin_last === 1'b1) begin
+      read_reset_n = cycle;
+      read_reset_r = -1;
+      read_drop_before = cycle + 2;
+      read_ready_back = '0;
+      foreach (read_fault_ports[i]) read_fault_ports[i] = '0;
+      read_resets++;
+    end
+    if (core_rst_n === 1'b1 && core_pin_last === 1'b0) read_reset_r = cycle;
+    core_pin_last = core_rst_n;
+    if (read_reset_n < 0 || cycle < read_reset_n + 2) return;
+    if (cycle <= read_reset_n + 12) begin
+      for (int k = 0; k < 8; k++) if (rd_req_valid[k] && rd_req_ready[k] === 1'b1) reads_near_reset++;
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (read_ready_back[k]) continue;
+      if (rd_rsp_valid[k] !== 1'b0) begin
+        note_read_fault(READ_VALID_EARLY, k, $sformatf("rd%0d_rsp_valid %b at edge %s, before rd%0d_req_ready rose again",
+                                                       k, rd_rsp_valid[k], edge_name(cycle, read_reset_n, "n"), k));
+      end
+      if (rd_req_ready[k] !== 1'b0) begin
+        read_ready_back[k] = 1;
+        if (read_reset_r < 0 || cycle == read_reset_n + 2) begin
+          note_read_fault(READ_READY_EARLY, k, $sformatf("rd%0d_req_ready %b at edge %s, core_rst_n sampled %s there",
+                                                         k, rd_req_ready[k], edge_name(cycle, read_reset_n, "n"),
+                                                         read_reset_r < 0 ? string'("low") : string'("high")));
+        end
+      end
+      if (!read_ready_back[k] && read_reset_r >= 0 && cycle > read_reset_r + 7) begin
+        read_ready_back[k] = 1;
+        note_read_fault(READ_READY_LATE, k, $sformatf("rd%0d_req_ready still low at edge r+%0d, r+7 at the latest", k,
+                                                      cycle - read_reset_r));
+      end
+    end
+  endtask
+
+  task automatic read_stats_begin(string group);
+    read_group = group;
+    foreach (read_faults[i]) read_faults[i] = 0;
+    read_resets = 0;
+    reads_near_reset = 0;
+    reads_dropped = 0;
+  endtask
+
+  task automatic read_stats_end();
+    wait_cycles(40);
+    $display("shortreset: %s: %0d resets, %0d read requests taken from edge n+2 to n+12, %0d lost, %0d taken before n+2 dropped%s",
+             read_group, read_resets, reads_near_reset, read_faults[READ_LOST], reads_dropped,
+             reads_dropped == 0 ? string'("") : $sformatf(" (taken from %s to %s)", edge_name(dropped_earliest, 0, "n"),
+                                                          edge_name(dropped_latest, 0, "n")));
+    if (read_faults[READ_READY_EARLY] + read_faults[READ_VALID_EARLY] + read_faults[READ_READY_LATE] != 0) begin
+      $display("shortreset: %s: ports with rd_req_ready high early %0d, rd_rsp_valid high early %0d, rd_req_ready late %0d",
+               read_group, read_faults[READ_READY_EARLY], read_faults[READ_VALID_EARLY], read_faults[READ_READY_LATE]);
+    end
+  endtask
+
+  // LATENCY WATCH
+  // n is the first edge that samples the watched pins low (both, for a joint reset) and r the first
+  // that samples one high. An output holds its reset value from the first edge after which it stays
+  // low up to r. It is measured only when high at n - 1, and an AXI output only in a cfg reset and
+  // with no handshake at n - 1 or n to lower it. After a core reset an AXI channel's first transfer
+  // counts only when its valid was waiting at r. After a cfg reset the master offers its next access
+  // once it samples the pin high, and that transfer counts from r.
+  task automatic watch_reset(string name, bit core, bit cfg);
+    if (watch_name != "") watch_fold();
+    watch_name = name;
+    watch_core = core;
+    watch_cfg = cfg;
+    watch_n = -1;
+    watch_r = -1;
+  endtask
+
+  task automatic watch_reset_edge();
+    logic [20:0] level;
+    logic [10:0] taken;
+    bit low;
+    if (watch_name == "") return;
+    level = {axi_rvalid, axi_bvalid, axi_arready, axi_wready, axi_awready, rd_rsp_valid, rd_req_ready};
+    taken = {axi_arvalid && axi_arready, axi_wvalid && axi_wready, axi_awvalid && axi_awready, rd_req_valid & rd_req_ready};
+    if (cfg_clk_out !== 1'b0) taken[10:8] = '0;
+    low = (!watch_core || core_rst_n === 1'b0) && (!watch_cfg || cfg_rst_n === 1'b0);
+    if (watch_n < 0) begin
+      if (!low) begin
+        watch_level_last = level;
+        if (cfg_clk_out === 1'b0) begin
+          watch_level_last[18:16] = level[18:16] & ~taken[10:8];
+          watch_level_last[19] = level[19] && !axi_bready;
+          watch_level_last[20] = level[20] && !axi_rready;
+        end
+        return;
+      end
+      watch_n = cycle;
+      watch_rising = (cfg_clk_out === 1'b0);
+      last_reset_rising = watch_rising;
+      watch_busy = watch_level_last;
+      if (!watch_cfg) watch_busy[20:16] = '0;
+      if (watch_rising) begin
+        watch_busy[18:16] &= ~taken[10:8];
+        if (axi_bready) watch_busy[19] = 1'b0;
+        if (axi_rready) watch_busy[20] = 1'b0;
+      end
+      foreach (watch_low[i]) watch_low[i] = -1;
+      foreach (watch_back[i]) watch_back[i] = -1;
+      foreach (watch_taken[j]) watch_taken[j] = -1;
+    end
+    if (watch_r < 0 && !low) begin
+      watch_r = cycle;
+      watch_waiting = {axi_arvalid, axi_wvalid, axi_awvalid, rd_req_valid};
+    end
+    for (int i = 0; i < 21; i++) begin
+      if (level[i] !== 1'b0) begin
+        if (watch_r < 0) watch_low[i] = -1;
+        else if (watch_low[i] >= 0 && watch_back[i] < 0) watch_back[i] = cycle;
+      end else if (watch_low[i] < 0) begin
+        watch_low[i] = cycle;
+      end
+    end
+    for (int j = 0; j < 11; j++) begin
+      if (watch_taken[j] < 0 && taken[j] && (watch_r >= 0 || j >= 8)) watch_taken[j] = cycle;
+    end
+    if (watch_r >= 0 && cycle >= watch_r + 60) watch_fold();
+  endtask
+
+  function automatic string watched_output(int i);
+    string names [5] = '{"axi_awready", "axi_wready", "axi_arready", "axi_bvalid", "axi_rvalid"};
+    if (i < 8) return "rdK_req_ready";
+    if (i < 16) return "rdK_rsp_valid";
+    return names[i - 16];
+  endfunction
+
+  function automatic string watched_port(int j);
+    string names [3] = '{"AW", "W", "AR"};
+    if (j < 8) return "rdK request";
+    return names[j - 8];
+  endfunction
+
+  task automatic watch_fold();
+    string head;
+    if (watch_n >= 0 && watch_r >= 0) begin
+      head = $sformatf("%s, n at a cfg_clk_out %s edge: ", watch_name, watch_rising ? string'("rising") : string'("falling"));
+      for (int i = watch_core ? 0 : 16; i < 21; i++) begin
+        if (watch_busy[i] === 1'b1) begin
+          if (watch_low[i] >= 0) note_latency({head, watched_output(i), " low from n+"}, int'(watch_low[i] - watch_n));
+          else note_latency({head, watched_output(i), " not held low, resets"}, 0);
+        end
+        if (i < 16 && watch_back[i] >= 0) begin
+          note_latency({head, watched_output(i), " high again at r+"}, int'(watch_back[i] - watch_r));
+        end
+      end
+      for (int j = 0; j < 11; j++) begin
+        if ((watch_waiting[j] || !watch_core) && watch_taken[j] >= watch_r && (watch_core || j >= 8)) begin
+          note_latency({head, watched_port(j), " first transfer at r+"}, int'(watch_taken[j] - watch_r));
+        end
+      end
+    end
+    watch_name = "";
+  endtask
+
+  function automatic void note_latency(string key, int value);
+    if (!latency_count.exists(key)) begin
+      latency_keys.push_back(key);
+      latency_count[key] = 0;
+      latency_min[key] = value;
+      latency_max[key] = value;
+    end
+    latency_count[key]++;
+    if (value < latency_min[key]) latency_min[key] = value;
+    if (value > latency_max[key]) latency_max[key] = value;
+  endfunction
+
+  task automatic report_latencies();
+    if (watch_name != "") watch_fold();
+    foreach (latency_keys[i]) begin
+      string key;
+      key = latency_keys[i];
+      if (key[key.len() - 1] != "+") begin
+        $display("shortreset: %s %0d", key, latency_count[key]);
+      end else if (latency_min[key] == latency_max[key]) begin
+        $display("shortreset: %s%0d (%0d)", key, latency_min[key], latency_count[key]);
+      end else begin
+        $display("shortreset: %s%0d to %0d (%0d)", key, latency_min[key], latency_max[key], latency_count[key]);
+      end
+    end
+  endtask
+
+  // CFG RESET UNDER A TILE ACCESS
+  // From the first rising edge of cfg_clk_out that samples cfg_rst_n low, no response may show
+  // until a new access is taken, and the readies stay low until the pin is sampled high.
+  task automatic watch_stale_responses();
+    longint n;
+    if (!stale_watch) return;
+    if (stale_first < 0) begin
+      if (cfg_rst_n === 1'b0 && cfg_clk_out === 1'b0) stale_first = cycle;
+      return;
+    end
+    n = cfg_reset_fall + 1;
+    if (!stale_reported && (cfg_rst_n === 1'b0 || cycle <= cfg_reset_rise + 1) &&
+        {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+      stale_reported = 1;
+      fail($sformatf("%s, cfg reset of two cfg_clk cycles: AXI ready %b%b%b at edge %s, before cfg_rst_n was sampled high",
+                     stale_access, axi_awready, axi_wready, axi_arready, edge_name(cycle, n, "n")));
+    end
+    if (!stale_reported && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
+      stale_reported = 1;
+      fail($sformatf("%s, cfg reset of two cfg_clk cycles: bvalid %b rvalid %b at edge %s, after the reset edge %s",
+                     stale_access, axi_bvalid, axi_rvalid, edge_name(cycle, n, "n"), edge_name(stale_first, n, "n")));
+    end
+    if (cfg_rst_n === 1'b1 && cfg_clk_out === 1'b0 && ((axi_awvalid && axi_awready) || (axi_arvalid && axi_arready))) begin
+      stale_watch = 0;
+    end
+  endtask
+
+  // The access is taken `lead` edges before n, the first edge that samples cfg_rst_n low, and the
+  // pin is low for four edges. The master is reset with the port and keeps its response ready high
+  // from then on. A held response waits with the ready low until the reset.
+  task automatic cfg_reset_under_access(bit write, int lead, logic [7:0] tag, logic [31:0] word3, bit held = 0);
+    logic [1:0]  response;
+    logic [31:0] data;
+    bit          aborted;
+    int          accepts;
+    longint      taken;
+    logic [31:0] enable;
+
+    watch_reset("cfg reset of 2 cfg_clk cycles", 0, 1);
+    accepts = write ? write_accepts : ar_accepts;
+    u_axi.response_ready_percent = held ? 0 : 100;
+    fork
+      if (write) u_axi.write(tile_address(3, ARM), {24'h0, tag}, 4'hf, response, aborted);
+      else u_axi.read(tile_address(3, STATUS), data, response, aborted);
+    join_none
+    @(negedge core_clk);
+    while ((write ? write_accepts : ar_accepts) == accepts) @(negedge core_clk);
+    taken = write ? last_write_accept : last_ar_accept;
+    while (cycle < taken + lead - 1) @(negedge core_clk);
+
+    stale_access = write ? $sformatf("arm of tag 0x%02h to tile 3 taken at n-%0d", tag, lead) :
+                           $sformatf("STATUS read of tile 3 taken at n-%0d", lead);
+    if (held) stale_access = {stale_access, ", response held"};
+    stale_first = -1;
+    stale_reported = 0;
+    stale_watch = 1;
+    lower_cfg_reset();
+    wait_cycles(4);
+    release_cfg_reset();
+    u_axi.response_ready_percent = 100;
+
+    // a new access is answered as usual
+    enable = {24'h0, 8'(irq_enable_shadow[7:0] + 8'h35)};
+    axi_write(IRQ_ENABLE, enable, OKAY);
+    axi_expect(IRQ_ENABLE, enable);
+    axi_expect(desc_address(3, tag[6:0], 3), word3);
+    if (stale_watch) fail($sformatf("%s: no access taken after the cfg reset", stale_access));
+    stale_watch = 0;
+    wait_cycles(10);
+  endtask
+
+  // CORE RESET UNDER AN ACCESS
+  // The pin is low for `edges` edges from n. An IRQ_ENABLE write (kind 0), a GROUP_STATUS read
+  // with the exchange closed (1) or a descriptor read of tile 3 (2) starts `offset` edges after
+  // n - 1, and the master raises its valid at the next falling edge of cfg_clk_out.
+  localparam int SHORT_LEAD = 12;
+  localparam int SHORT_SLOT = 9;
+  localparam int LAST_FORWARDED = 0;          // a read taken up to edge n may reach the tiles before the reset
+
+  task automatic core_reset_under_access(int edges, int phase, int offset, int kind);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] mask;
+    logic [1:0]  response;
+    bit          aborted;
+    bit          good;
+    bit          forwarded;
+    longint      n;
+    longint      taken;
+    string       access;
+    string       where;
+
+    case (kind)
+      0: value = {24'h0, 8'(irq_enable_shadow[7:0] + 8'h35)};
+      1: begin
+        close_exchange();
+        wait_sync(40);
+        value = 32'h0003_00ff;
+      end
+      default: begin
+        value = next_random();
+        axi_write(desc_address(3, SHORT_SLOT, 3), value, OKAY);
+      end
+    endcase
+    wait_cycles(4);
+
+    @(posedge cfg_clk_out);
+    repeat (phase) @(posedge core_clk);
+    watch_reset($sformatf("core reset of %0d cycles", edges), 1, 0);
+    fork
+      begin
+        repeat (SHORT_LEAD) @(posedge core_clk);
+        assert_core_reset();
+        wait_cycles(edges);
+        release_core_reset();
+      end
+      begin
+        repeat (SHORT_LEAD + offset) @(posedge core_clk);
+        @(negedge core_clk);
+        if (kind == 0) u_axi.write(IRQ_ENABLE, value, 4'hf, response, aborted);
+        else u_axi.read(kind == 1 ? GROUP_STATUS : desc_address(3, SHORT_SLOT, 3), data, response, aborted);
+      end
+    join
+
+    n = core_reset_fall + 1;
+    taken = (kind == 0) ? last_write_accept : last_ar_accept;
+    if (debug) begin
+      $display("shortreset: edges %0d phase %0d offset %0d kind %0d: n %0d r %0d taken %0d answered by %0d, %2b 0x%08h",
+               edges, phase, offset, kind, n, core_reset_rise + 1, taken, cycle, response, data);
+    end
+    where = $sformatf("taken at edge %s of a core reset of %0d cycles (n at a cfg_clk_out %s edge)",
+                      edge_name(taken, n, "n"), edges, last_reset_rising ? string'("rising") : string'("falling"));
+
+    // JUDGE
+    // A read taken up to n + LAST_FORWARDED may have reached the tiles before the reset, and then
+    // ends with SLVERR or returns the value from before it. Any other access is answered as in any
+    // other cycle.
+    forwarded = taken <= n + LAST_FORWARDED;
+    if (aborted) begin
+      fail($sformatf("access of kind %0d %s aborted", kind, where));
+    end else if (kind == 0) begin
+      if (response !== OKAY) fail($sformatf("IRQ_ENABLE write %s: response %2b, expected OKAY", where, response));
+      else irq_enable_shadow = value[8:0];
+      axi_read(IRQ_ENABLE, data, OKAY);
+      if (data !== value) begin
+        fail($sformatf("IRQ_ENABLE write %s had no effect: read 0x%08h, expected 0x%08h", where, data, value));
+      end
+    end else begin
+      access = (kind == 1) ? string'("GROUP_STATUS read") : $sformatf("DESC[%0d].WORD[3] read of tile 3", SHORT_SLOT);
+      after = (kind == 1) ? 32'h0000_00ff : 32'h0;
+      mask = (kind == 1) ? 32'h0003_ffff : 32'hffff_ffff;
+      good = response === OKAY && (data & mask) === after;
+      if (forwarded) good |= (response === OKAY && (data & mask) === value) || (response === SLVERR && data === 32'h0);
+      if (!good) begin
+        fail($sformatf("%s %s: response %2b data 0x%08h, expected OKAY and 0x%08h%s", access, where, response, data,
+                       after, forwarded ? $sformatf(" or 0x%08h, or SLVERR", value) : string'("")));
+      end
+    end
+    wait_cycles(10);
+  endtask
+
+  // Both phases of cfg_clk_out at n, and every offset of the access.
+  task automatic core_resets_under_access(int edges);
+    for (int phase = 0; phase < 2; phase++) begin
+      read_stats_begin($sformatf("core reset of %0d cycles, n at a cfg_clk_out %s edge", edges,
+                                 (SHORT_LEAD + 1 + phase) % 2 == 0 ? string'("rising") : string'("falling")));
+      for (int offset = -SHORT_LEAD + 1; offset <= edges + 7; offset++) begin
+        for (int kind = 0; kind < 3; kind++) core_reset_under_access(edges, phase, offset, kind);
+      end
+      read_stats_end();
+    end
+  endtask
+
+  // The reads come first, while the model still knows every window of tile 3. The arms that the
+  // reset cuts off land unseen by the model, and only a core reset clears them again.
+  task automatic cfg_resets_under_access();
+    logic [31:0] desc [4];
+    make_linear(16'h100, 3, 8, desc);
+    write_descriptor(3, 8'h20, desc);
+    for (int i = 1; i < 10; i++) axi_write(desc_address(3, 8'h20 + i, 3), desc[3], OKAY);
+    u_axi.ready_after_abort = 1;
+    for (int lead = 3; lead <= 10; lead++) cfg_reset_under_access(0, lead, 8'h20, desc[3]);
+    for (int lead = 40; lead <= 41; lead++) begin
+      cfg_reset_under_access(0, lead, 8'h20, desc[3], 1);
+      cfg_reset_under_access(1, lead, 8'(8'h28 + lead - 40), desc[3], 1);
+    end
+    for (int lead = 3; lead <= 10; lead++) cfg_reset_under_access(1, lead, 8'(8'h20 + lead - 3), desc[3]);
+    u_axi.ready_after_abort = 0;
+  endtask
+
+  // Landed rows are read on every port in every cycle across each reset. Cfg resets come first,
+  // under tile accesses whose responses must not outlive them, then core resets of two, three and
+  // twelve cycles with one AXI access at every offset around each, and joint resets. The latencies
+  // seen are printed at the end.
+  task automatic test_shortreset();
+    longint elements;
+    longint span;
+    irq_must_be_low = 1;
+
+    // KNOWN ROWS
+    run_exchange(0, 400, 0, 1, elements, span);
+    pick_known_rows();
+    read_valid_percent = 100;
+    read_ready_percent = 100;
+    short_reads = 1;
+    fork
+      keep_reading();
+    join_none
+    wait_cycles(20);
+
+    // RESETS
+    // The first core reset clears the windows that the cfg resets leave in tile 3.
+    cfg_resets_under_access();
+    core_resets_under_access(2);
+    core_resets_under_access(3);
+    core_resets_under_access(12);
+
+    // JOINT RESETS
+    read_stats_begin("joint reset of 12 edges");
+    for (int shift = 0; shift < 2; shift++) begin
+      watch_reset("joint reset of 12 edges", 1, 1);
+      joint_reset(0, 12, 0, 0, 0, shift);
+    end
+    read_stats_end();
+
+    short_reads = 0;
+    wait_reads_done();
+    report_latencies();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3159,6 +3720,7 @@ module agu_group_tb;
           "config": test_config();
           "random": test_random();
           "tiles": test_tiles();
+          "shortreset": test_shortreset();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_cycles(20);
