@@ -82,8 +82,10 @@ set_load 5 [all_outputs]
 
 # RESETS
 set resets [get_ports {core_rst_n cfg_rst_n}]
-# Both resets are asynchronous and each meets its own synchronizer beside the west
-# edge. A bound of 800 ps keeps the first stage within one core cycle of the pin.
+# Both resets are asynchronous and meet their synchronizers beside the west edge.
+# A bound of 800 ps keeps each synchronizer's first stage and clear pins within one
+# core cycle of the pin. The clear reaches the logic behind it untimed, as any
+# asynchronous assertion does, and each register takes it at its next edge.
 set_max_delay 800 -ignore_clock_latency -from $resets
 # The synchronizers absorb any arrival, so the reset pins get no hold check.
 set_false_path -hold -from $resets

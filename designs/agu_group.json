@@ -20,6 +20,7 @@
     "rtl/agu_tile_regs.sv",
     "rtl/agu_tile.sv",
     "rtl/agu_reset_sync.sv",
+    "rtl/agu_reset_sample.sv",
     "rtl/agu_clock_div.sv",
     "rtl/agu_ingress_port.sv",
     "rtl/agu_column_station.sv",

@@ -80,13 +80,14 @@ module agu_axi_slave (
   assign at_close = group && (addr_q[14:2] == 13'd1);
   assign at_irq_enable = group && (addr_q[14:2] == 13'd2);
   assign mapped = !group || (at_status && !write_q) || (at_close && write_q) || at_irq_enable;
-  assign refuse = !fwd_ready || !mapped || (write_q && !strobe_full_q);
+  assign refuse = !mapped || (write_q && !strobe_full_q);
   assign local_access = refuse || at_irq_enable;
 
   // FORWARD
-  // fwd_ready is checked again at the handshake edge, so an access that meets a
-  // core reset there ends with SLVERR and no effect.
-  assign fwd_valid = (state_q == ACCEPT) && !local_access;
+  // The readies rise one cfg_clk cycle after fwd_ready was seen, so a core reset
+  // can begin in between. Such an access waits in ACCEPT until the core half is
+  // out of reset and idle, and is then forwarded as in any other cycle.
+  assign fwd_valid = (state_q == ACCEPT) && !local_access && fwd_ready;
   assign fwd_group = group;
   assign fwd_write = write_q;
   assign fwd_tile = addr_q[14:12];
@@ -138,7 +139,7 @@ module agu_axi_slave (
           axi_arready <= 1'b0;
           if (local_access)
             state_q <= RESPOND;
-          else
+          else if (fwd_ready)
             state_q <= WAIT;
         end
         WAIT: begin

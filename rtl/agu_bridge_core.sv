@@ -75,6 +75,16 @@ module agu_bridge_core (
     rst_q <= core_rst_n;
   end
 
+  // STATUS SETTLE
+  // The tiles leave a core reset one edge after rst_q, and their stat_done
+  // reaches done_q two edges later. The core half takes no request until then,
+  // so that a GROUP_STATUS read just after a reset sees the tiles idle.
+  logic [2:0] settle_q;
+
+  always_ff @(posedge core_clk) begin
+    settle_q <= {settle_q[1:0], rst_q};
+  end
+
   // STATUS
   assign tile_err_next = rst_q ? stat_err : '0;
 
@@ -209,7 +219,7 @@ module agu_bridge_core (
   // They load the state that the core registers take at the same edge.
   always_ff @(posedge core_clk) begin
     if (cfg_phase) begin
-      core_ready <= core_rst_n && linked_next && (state_next == IDLE);
+      core_ready <= core_rst_n && settle_q[2] && linked_next && (state_next == IDLE);
       core_linked <= linked_next;
       ack <= (state_next == DONE);
       ack_rdata <= rdata_next;

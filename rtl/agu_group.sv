@@ -99,7 +99,8 @@ module agu_group (
   logic              cfg_clk;
   logic              core_sync_rst_n;
   logic              cfg_sync_rst_n;
-  logic              cfg_seen_rst_n;      // cfg_rst_n through a core_clk synchronizer
+  logic              core_seen_rst_n;     // core_rst_n sampled through a core_clk synchronizer
+  logic              cfg_seen_rst_n;      // cfg_rst_n sampled through a core_clk synchronizer
   logic              cfg_release;         // low for the stretch after a joint reset
   logic              cfg_domain_rst_n;
   logic              cfg_phase;
@@ -175,8 +176,15 @@ module agu_group (
     .rst_out_n (cfg_sync_rst_n)
   );
 
-  // Only the divider's hold and its release stretch use this copy.
-  agu_reset_sync u_cfg_reset_core_sync (
+  // Only the divider's hold and its release stretch use these copies. They sample
+  // the pins as data, so that no reset reaches the divider between two edges.
+  agu_reset_sample u_core_reset_div_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_seen_rst_n)
+  );
+
+  agu_reset_sample u_cfg_reset_core_sync (
     .clk       (core_clk),
     .rst_in_n  (cfg_rst_n),
     .rst_out_n (cfg_seen_rst_n)
@@ -186,7 +194,7 @@ module agu_group (
   agu_clock_div u_clock_div (
     .core_clk    (core_clk),
     .scan_mode   (scan_mode),
-    .core_rst_n  (core_sync_rst_n),
+    .core_rst_n  (core_seen_rst_n),
     .cfg_rst_n   (cfg_seen_rst_n),
     .cfg_clk     (cfg_clk),
     .cfg_phase   (cfg_phase),

@@ -48,13 +48,13 @@ output_ns = [0.0, 0.45]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset input, synchronized in the core_clk domain"
+reason = "asynchronous reset input, synchronized in the core_clk domain by a synchronizer that it clears, and sampled in the core_clk domain for the divider hold"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset input, synchronized in the cfg_clk domain, and in the core_clk domain for the divider hold and the release stretch"
+reason = "asynchronous reset input, synchronized in the cfg_clk domain by a synchronizer that it clears, and sampled in the core_clk domain for the divider hold and the release stretch"
 
 # STRUCTURE
 [[allow]]

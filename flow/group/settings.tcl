@@ -1,5 +1,11 @@
 source flow/settings.tcl
 
+# SYNTHESIS
+# The two domain reset synchronizers clear at once, so they need the kit's only flop
+# with an asynchronous reset. They stay off the scan chains, so the missing scan
+# twin does not matter, and no other register of the group has an asynchronous reset.
+set dont_use_cells [lsearch -all -inline -not $dont_use_cells DFFASRHQN*]
+
 # PARTITION
 # The SRAMs sit inside the tiles, so the group reads the cell libraries alone.
 set tile_master agu_tile
@@ -26,7 +32,7 @@ set tile_step_y $row_height
 # The ingress registers, the sync merge and the reset synchronizers keep to the
 # west bay beside their pins, each station to the stretch of the spine under its
 # tiles' spine pins, and the divider to the spine's centre under the clock trunk.
-set ingress_cells {u_ingress.* u_sync.* u_core_reset_sync.* u_cfg_reset_sync.* u_cfg_reset_core_sync.*}
+set ingress_cells {u_ingress.* u_sync.* u_core_reset_sync.* u_cfg_reset_sync.* u_core_reset_div_sync.* u_cfg_reset_core_sync.*}
 set station_cells {u_station%d.*}
 set divider_cells {u_clock_div.*}
 set divider_width 10.0
@@ -102,7 +108,7 @@ set divider_path_masters {
 set arrival_groups {
   stations u_station*
   "ingress bay" {u_ingress.* u_sync.*}
-  resets {u_core_reset_sync.* u_cfg_reset_core_sync.*}
+  resets {u_core_reset_sync.* u_core_reset_div_sync.* u_cfg_reset_core_sync.*}
   bridge u_bridge_core.*
   cfg_clk {u_axi.* u_bridge_cfg.* u_cfg_reset_sync.*}
 }
@@ -137,4 +143,4 @@ set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # synchronizers stay plain flops off the chains.
 set group_chains 4
 set cfg_chain 3
-set scan_exclude {u_clock_div.* u_core_reset_sync.* u_cfg_reset_sync.* u_cfg_reset_core_sync.*}
+set scan_exclude {u_clock_div.* u_core_reset_sync.* u_cfg_reset_sync.* u_core_reset_div_sync.* u_cfg_reset_core_sync.*}
