@@ -106,6 +106,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATED REGISTERS
+# Where the spine is full, the global placer spills cells over the tiles, and
+# legalization takes them into the edge strips. A gated register there lay some
+# 146 um off its gate's others, and the leaf buffer that reached it missed the slew
+# limit. Three of the bridge's answer registers also sat 230 um west of the others,
+# whose leaf came late enough after routing to miss hold on a scan link into them.
+# Each register that far off goes back beside the others before the taps are set.
+set moved 0
+foreach entry $gates {
+  set flops [lmap iterm [loads [[[lindex $entry 0] findITerm GCLK] getNet]] { $iterm getInst }]
+  set xs [lsort -real [lmap inst $flops { lindex [center [$inst getBBox]] 0 }]]
+  set ys [lsort -real [lmap inst $flops { lindex [center [$inst getBBox]] 1 }]]
+  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+  foreach inst $flops {
+    lassign [center [$inst getBBox]] x y
+    if {abs($x - $middle_x) > $gate_register_reach || abs($y - $middle_y) > $gate_leaf_span} {
+      $inst setLocation [expr {round($middle_x * $dbu)}] [expr {round($middle_y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+if {$moved} {
+  detailed_placement
+}
+puts "Gated registers moved back beside their gates' others: $moved"
+
 # SINKS
 # Every pin on the port's net comes off it, to be hung on the hand-built tree: the
 # tiles' clock pins, the divider and the mux's clock inputs, and the registers of the
@@ -279,20 +307,35 @@ report_cts
 # A gate's flops sit in groups along x under leaf buffers of their own, one level
 # below the gate. A gate that drove its flops alone left 182 ps of slew at some of
 # them at TT, against sign-off's 60 ps, and a tree of the builder's own below it took
-# three levels for 48 flops, some 120 ps.
+# three levels for 48 flops, some 120 ps. A group also ends where the next flop lies
+# too far along x: eleven flops spread over 311 um under one leaf left 164 ps of slew.
+proc leaf_groups {sinks} {
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] > 0 && ([llength $group] == $::gate_leaf_flops ||
+        [lindex $sink 1] - [lindex $group 0 1] > $::gate_leaf_span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  return $groups
+}
+
 set gate_index 0
 foreach entry $gates net $gate_trees {
   set gate [lindex $entry 0]
   set sinks [lmap iterm [loads $net] { list $iterm [lindex [center [[$iterm getInst] getBBox]] 0] }]
   set sinks [lsort -real -index 1 $sinks]
-  set count [expr {int(ceil([llength $sinks] / double($gate_leaf_flops)))}]
-  for {set leaf 0} {$leaf < $count} {incr leaf} {
-    set first [expr {$leaf * [llength $sinks] / $count}]
-    set last [expr {($leaf + 1) * [llength $sinks] / $count - 1}]
+  set groups [leaf_groups $sinks]
+  set count [llength $groups]
+  foreach group $groups {
     set pins {}
     set xs {}
     set ys {}
-    foreach sink [lrange $sinks $first $last] {
+    foreach sink $group {
       set iterm [lindex $sink 0]
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       lassign [center [[$iterm getInst] getBBox]] x y

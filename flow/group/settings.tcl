@@ -85,6 +85,8 @@ set clock_delay_step 25.0               ;# ps at the slow corner, until a buffer
 set clock_delay_most 12                 ;# delay buffers ahead of one tap
 set gate_drive_slack 5.0                ;# ps at the slow corner that a narrower clock gate may cost
 set gate_leaf_flops 12                  ;# flops at most on a leaf buffer below a register gate
+set gate_leaf_span 60.0                 ;# um along x at most from a leaf buffer's first flop
+set gate_register_reach 120.0           ;# um along x at most from the middle of a gate's flops
 set clock_gate_leaf_buffer BUFx8_ASAP7_75t_SL
 # The stations sit in the plan's window around their tiles' ingress registers, so
 # that the group's own mean arrival, which the port budgets count from, comes no later
