@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice by reading it against the requirements, with no
-part in writing it, the change plan of ECO 1 once, and the plan of revision
-B once. Each finding below is
+part in writing it, the change plan of ECO 1 once, the plan of revision
+B once, and the reset repair of release 2.1 once. Each finding below is
 a failing case that the reviewers worked through, with the fix that the plan
 and the interface note now carry and the test or run that covers it. A cell
 that names a run which has not been made yet says so.
@@ -312,3 +312,79 @@ Findings P1 to P5 were fixed in the plan before any gate went in.
        breakdown lists the macros' leakage.
      - the power goals of both levels in their sign-off runs; the
        breakdown before and after in the release record
+
+Reset repair
+------------
+
+The reset repair was reviewed from the requirements, the plan's Resets
+paragraph and the interface note, without the RTL. Findings Q1, Q2, Q4 and
+Q5 were fixed in the documents before the release run. Q3 stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - An ``EXCH_CLOSE`` write or a ``GROUP_STATUS`` read taken at edge
+       n+2 of a core reset is said to be handled as in any other cycle, but
+       the note gave neither when it takes effect nor what the read
+       returns while the tiles are in reset.
+     - medium
+     - Such an access waits like a tile access and goes to the core half
+       only after it leaves the reset and the tiles' status has reached it,
+       so a close takes effect after the reset and a read sees the tiles
+       idle. The interface note says so.
+     - group bench ``shortreset`` (``GROUP_STATUS`` read at every offset
+       around core resets of 2, 3 and 12 cycles)
+   * - Q2
+     - A tile access caught by a core reset is answered long after its
+       handshake, outside the Registers section's 4 to 10 cycles, and a
+       transfer waiting behind it is taken later than the r+9 or r+10 that
+       the note gave.
+     - medium
+     - The note counts a caught access's response time from the edge at
+       which the core half takes it, and gives r+9 or r+10 only with no
+       access caught.
+     - group bench ``shortreset`` (descriptor read at every offset)
+   * - Q3
+     - The synchronizer's output falls as the pin falls, and the group's
+       registers, the four stations' reset stages and the bridge's sample
+       it at their own edges, across some 700 um of spine with no timed
+       bound. A pin that falls close to an edge can reach column 0 before
+       it and column 3 after it, so tiles 3 and 7 reset one edge later and
+       ``rd3_req_ready`` is still high at n+2 of a two-cycle reset. A
+       station stage that samples the fall inside its window can go
+       metastable for a cycle.
+     - medium
+     - None in this release. The kit's only flop with an asynchronous reset
+       has no scan twin, so the logic keeps synchronous resets, and a
+       sampled assertion is two edges too late for a reset of two cycles.
+       The interface note says that a pin change close to an edge may be
+       taken one edge later by some ports than by others. Every register
+       takes the reset at the next edge, and a reset of two cycles or more
+       clears them all.
+     - not covered: simulation changes the pins away from the edges
+   * - Q4
+     - The plan said that the group's logic takes a reset at its first
+       edge, while the bridge's core half sits behind a reset stage, and
+       the note said that every input of the tile is registered, which
+       ``core_rst_n`` is not.
+     - low
+     - The plan names the first-edge registers and puts the core half with
+       the tiles at the second. The tile's sentence leaves out
+       ``core_rst_n``.
+     - reading the documents
+   * - Q5
+     - The reset pins have no budget, and the plan gave no reason for the
+       checks on the synchronizers' clear pins or for the untimed path
+       from the clear into the logic.
+     - low
+     - The plan gives the reset pins' 800 ps bound to the synchronizers'
+       first stages and clear pins, with no hold check, and says that the
+       assertion into the logic is not timed.
+     - the sign-off command's ``constrained`` and ``exceptions`` checks

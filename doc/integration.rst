@@ -217,8 +217,8 @@ setup and 10 ps of hold uncertainty, and 5% derates (10% on the SRAMs).
 In shift mode every clocked port has 4,000 ps each way of the 10 ns period,
 against the same clocks. ``scan_mode`` is static and has no budget. The
 resets are asynchronous and have no budget at the chip. Inside the group
-each reaches its first synchronizer stage within 800 ps of its pin, and
-neither has a hold check. Setup slack on
+each clears its synchronizers and reaches their first stages within 800 ps
+of its pin, and neither has a hold check. Setup slack on
 these budgets was +32.8 ps at SS and hold slack +8.2 ps at FF with the
 tiles read through their models (R24), and +11.8 ps and +9.1 ps in flat
 timing (R23).
@@ -256,15 +256,15 @@ least 12 ``core_clk`` cycles with the clock running. Either may end first.
      - first access
    * - ``core_rst_n`` alone
      - 2 ``core_clk`` cycles
-     - at most 6 cycles after the pin rises
-     - a read request once ``rdK_req_ready`` rises. AXI4-Lite readies stay
-       low while the reset lasts, and a descriptor must be written again
-       before its slot is armed.
+     - read ports at the fourth edge after the first that samples the pin
+       high, AXI4-Lite at the ninth or tenth
+     - a read request once ``rdK_req_ready`` rises. A descriptor must be
+       written again before its slot is armed.
    * - ``cfg_rst_n`` alone
      - 2 ``cfg_clk`` cycles
-     - at most 6 ``cfg_clk`` cycles after the pin rises
-     - an AXI4-Lite transfer once its ready rises, which waits until the
-       core half of the bridge is idle. Exchange traffic goes on.
+     - at the third rising edge of ``cfg_clk_out`` after the first that
+       samples the pin high, once the core half of the bridge is idle
+     - an AXI4-Lite transfer once its ready rises. Exchange traffic goes on.
    * - both together
      - 12 ``core_clk`` cycles at power-on
      - the core domain as alone. If both pins are first sampled high at the
@@ -280,8 +280,11 @@ three rising edges of ``cfg_clk_out``. A joint reset that ends before the
 clock stops leaves it running. The chip's master must not count on
 ``cfg_clk_out`` edges during a joint reset, and sees ``irq`` and the AXI4-Lite
 outputs undefined until the first rising edge of ``cfg_clk_out`` after a
-reset held from power-on. In the first cycle after any reset ends, a port
-whose ready is high accepts a transfer.
+reset held from power-on. A reset reaches the ports within two edges of
+the first edge that samples its pin low, while a pin held for the shortest
+reset is still low. Transfers that it catches are dropped or answered as
+the interface note gives (Resets). In the first cycle after any reset ends,
+a port whose ready is high accepts a transfer.
 
 Test mode
 ---------

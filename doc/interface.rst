@@ -172,8 +172,8 @@ The tile has ``core_clk``, a synchronous ``core_rst_n``, the ingress
      - OR of the tile's ERROR register
 
 A request that arrives while another is outstanding is outside the
-protocol. Every input of the tile is registered before use, and every
-output comes from a register.
+protocol. Every input of the tile but ``core_rst_n`` is registered before
+use, and every output comes from a register.
 
 Most accesses are answered at the first edge after the one that samples the
 request. A read of ``WINDOW_MAP`` gathers one entry of the window table a
@@ -609,33 +609,73 @@ Where requests meet
 Resets
 ------
 
-Each reset input is asynchronous and active low, and is synchronized inside
-the group in its own domain. Both must be asserted together at power-on for
-at least 12 ``core_clk`` cycles with the clock running. A reset of one domain
+Each reset input is asynchronous and active low. Inside the group, each pin
+clears its domain's synchronizer at once, and its release passes two stages
+of the domain's clock. Both must be asserted together at power-on for at
+least 12 ``core_clk`` cycles with the clock running. A reset of one domain
 alone lasts at least two cycles of that domain, and ``cfg_clk_out`` keeps
 running through it.
+
+Below, edge n is the first rising edge that samples the pin low and edge r
+the first that samples it high again, both of ``core_clk`` for
+``core_rst_n`` and of ``cfg_clk_out`` for ``cfg_rst_n``. Edges written n+k
+or r+k count ``core_clk`` edges. The pins are asynchronous, so a change close
+to an edge may be taken at the next one. A falling pin reaches the parts of
+the group over the length of the spine without a timed bound, so for a pin
+that falls close to an edge some ports may take the reset one edge later
+than others.
 
 A core reset alone clears the tiles (contexts, window maps, arm queues,
 staging, descriptor valid bits, error registers) and the core half of the
 configuration bridge, and lowers ``sync_req``. ``IRQ_ENABLE`` is kept, bit 8
 included, and ``irq`` falls after ``sync_req`` by the exchange-end phase rule.
 The exchange-end term then stays low until the next exchange is closed and
-ends, and raises ``irq`` again if bit 8 is still set. The read ports hold
-``rdK_req_ready`` low until it ends. The AXI port holds ``axi_awready``,
-``axi_wready`` and ``axi_arready`` low while it lasts, and a transaction
-already accepted completes with SLVERR. Descriptor memory and landing memory
-keep their contents, but a descriptor must be written again before its slot
-can be armed. The group leaves a core reset at most 6 cycles after
-``core_rst_n`` rises.
+ends, and raises ``irq`` again if bit 8 is still set. Descriptor memory and
+landing memory keep their contents, but a descriptor must be written again
+before its slot can be armed. The ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in the reset
+     - transfers caught by it
+     - after it
+   * - read ports
+     - ``rdK_req_ready`` and ``rdK_rsp_valid`` low from edge n+2 to edge
+       r+3
+     - a request taken from edge n-1 to edge n+1 is dropped without a
+       response, and so is a response not taken by edge n+1
+     - ``rdK_req_ready`` high from edge r+4, where a waiting request is
+       taken and then answered as in any other cycle
+   * - AXI4-Lite
+     - no address or data is taken after edge n+2 until the core half is
+       out of reset
+     - an access taken at edge n, or passed to the core half earlier and
+       not answered by edge n, completes with SLVERR (a write among the
+       earlier ones may have reached its tile). One to ``IRQ_ENABLE`` taken
+       at edge n+1 or n+2 is answered at once. Any other taken then waits
+       and goes to the core half once the core half accepts requests again,
+       at edge r+9 or later, and from there on is handled as in any other
+       cycle, so a caught ``EXCH_CLOSE`` closes the exchange after the
+       reset and a caught ``GROUP_STATUS`` read sees the tiles idle.
+     - with no access caught, a waiting transfer is taken at the first
+       rising edge of ``cfg_clk_out`` from edge r+9 on (r+9 or r+10), and
+       otherwise once the caught access has been answered
 
 A cfg reset alone clears the AXI4-Lite block, ``IRQ_ENABLE`` and the cfg half
 of the bridge, and lowers ``irq``. Bit 8 is cleared with the others, so
 ``irq`` stays low after the reset even while ``sync_req`` is high. The reset
-does not affect ``sync_req``. Exchange traffic and landing go on. A
-request that the core half has outstanding completes inside the tile, and its
-response is discarded. The AXI port holds its ready signals low until the
-core half is idle. The group leaves a cfg reset at most 6 ``cfg_clk`` cycles
-after ``cfg_rst_n`` rises.
+does not affect ``sync_req``. Exchange traffic, landing and the read ports go
+on. The AXI4-Lite block takes the reset at edge n itself, so from the next
+``core_clk`` edge ``axi_awready``, ``axi_wready``, ``axi_arready``,
+``axi_bvalid``, ``axi_rvalid`` and ``irq`` are low. An access taken at edge n
+or earlier whose response has not been taken by edge n is dropped, and no
+response of it appears during or after the reset. A request that the core
+half has outstanding completes inside the tile, and its response is
+discarded. The readies stay low until the core half is idle, and a transfer
+waiting at the pins is taken at the third rising edge of ``cfg_clk_out``
+after edge r at the earliest.
 
 When both resets are asserted together, the cfg domain first takes its reset
 as in a cfg reset alone, and then ``cfg_clk_out`` stops. Counted from the
@@ -646,11 +686,15 @@ that state while the clock is stopped. ``cfg_clk_out`` stays low until a
 ``core_clk`` edge samples either pin high, and rises again at the second edge
 after that one. The cfg domain is then held in reset for the first three
 rising edges of ``cfg_clk_out``, and after them follows ``cfg_rst_n`` as in a
-cfg reset alone. When both pins are first sampled high at the same
-``core_clk`` edge, the group leaves the cfg reset exactly 4 ``cfg_clk``
-cycles (8 cycles) after that edge, at the fourth rising edge of
-``cfg_clk_out``. A joint reset that ends before ``cfg_clk_out`` stops leaves
-it running, and each domain leaves its reset as after a reset of that domain
+cfg reset alone. A joint reset in which either pin is first sampled high by
+the eighth edge leaves ``cfg_clk_out`` running, and each domain leaves its
+reset as after a reset of that domain alone. One in which the first high pin
+is sampled at the ninth or tenth edge stops the clock as a longer one does,
+low at the tenth edge and rising at the second edge after the first high
+pin. When both pins are first sampled high at the same ``core_clk`` edge r,
+the group leaves the cfg reset exactly 4 ``cfg_clk`` cycles (8 cycles) after
+it, at the fourth rising edge of ``cfg_clk_out``, and a waiting AXI4-Lite
+transfer is taken at edge r+10. The read ports behave as in a core reset
 alone. After a joint reset ``sync_req`` is low and bit 8 of ``IRQ_ENABLE``
 reads 0 with bits 7:0.
 

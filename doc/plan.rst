@@ -128,6 +128,23 @@ divider and the test-mode mux. In shift it follows ``core_clk`` so that its
 scan chain shifts at 100 MHz like the others. The specification's limit
 allows 20 ns for ``cfg_clk`` in shift, and 10 ns is tighter.
 
+Resets. Each pin meets a synchronizer of its own domain beside the west
+edge. The pin clears both of its flops at once, and its release passes the
+two stages. The ingress registers, the sync merge, the stations' and the
+bridge's reset stages and the cfg domain therefore take a reset at their
+first edge after the pin falls, and the tiles and the bridge's core half,
+behind those stages, at the second. A reset of two cycles reaches every
+port while the pin is still low. The logic behind the synchronizers resets
+synchronously. Their two flops are the kit's set/reset flop, the group's
+only registers with an asynchronous reset, and stay off the scan chains.
+The divider's joint-reset hold sees each pin through a plain two-stage
+synchronizer that samples it as data, so that no reset reaches the divider
+between two edges. The reset pins have no budget. The constraints bound
+each pin to its synchronizers' first stages and clear pins by 800 ps, with
+no hold check, and the assertion from the clear into the logic is not
+timed, as for any asynchronous assertion. The interface note gives the
+resulting sequence at the pins (Resets).
+
 Insertion and skew. The target is about 450 ps from the ``core_clk`` port
 to every ``core_clk`` flop and SRAM clock pin, with 595 ps as the limit. Of
 this the tile's own tree takes about 200 ps at the slow corner, and the
