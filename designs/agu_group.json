@@ -61,7 +61,6 @@
       "+test=stalls",
       "+test=cfgreset",
       "+test=corereset",
-      "+test=shortreset",
       "+test=sync",
       "+test=errors",
       "+test=config",

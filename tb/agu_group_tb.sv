@@ -3714,7 +3714,10 @@ module agu_group_tb;
           "reuse": test_reuse();
           "stalls": test_stalls();
           "cfgreset": test_cfgreset();
-          "corereset": test_corereset();
+          "corereset": begin
+            test_corereset();
+            test_shortreset();
+          end
           "sync": test_sync();
           "errors": test_errors();
           "config": test_config();
