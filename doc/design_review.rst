@@ -339,8 +339,8 @@ Q5 were fixed in the documents before the release run. Q3 stands.
        only after it leaves the reset and the tiles' status has reached it,
        so a close takes effect after the reset and a read sees the tiles
        idle. The interface note says so.
-     - group bench ``shortreset`` (``GROUP_STATUS`` read at every offset
-       around core resets of 2, 3 and 12 cycles)
+     - group bench ``corereset``, its short-reset cases (``GROUP_STATUS``
+       read at every offset around core resets of 2, 3 and 12 cycles)
    * - Q2
      - A tile access caught by a core reset is answered long after its
        handshake, outside the Registers section's 4 to 10 cycles, and a
@@ -350,7 +350,8 @@ Q5 were fixed in the documents before the release run. Q3 stands.
      - The note counts a caught access's response time from the edge at
        which the core half takes it, and gives r+9 or r+10 only with no
        access caught.
-     - group bench ``shortreset`` (descriptor read at every offset)
+     - group bench ``corereset``, its short-reset cases (descriptor read at
+       every offset)
    * - Q3
      - The synchronizer's output falls as the pin falls, and the group's
        registers, the four stations' reset stages and the bridge's sample
