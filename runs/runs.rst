@@ -270,6 +270,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,674
+   * - R25
+     - group
+     - cc22e3c to 038219d
+     - the reset repair: eight group layouts to the tree fix of 1639c28, whole runs of both levels (the group's with --record; design failed on 13 bench runs, mended in e418af5), flat timing, targets 27 of 27, scan shift, four-state runs, idle power, hand-off
+     - +46.8 (tile +33.0, flat +27.8)
+     - 0
+     - +5.9 (tile +8.9, flat +8.4)
+     - 0
+     - 0
+     - 2,652
    * - CI trial
      - both
      - f864180
