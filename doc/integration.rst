@@ -9,9 +9,11 @@ This note gives what the chip needs to place, clock, time and supply it.
 The views themselves and how they are made are described in Hand-off views,
 and the ports' behaviour in Interface and behaviour.
 
-Every figure names the run that measured it. R23 is the layout of release
-2.0, with its clock gates, and R16 the clean sign-off build of release 1.0's
-clock tree, whose taps release 2.0 keeps (R15 gives their reasons).
+Every figure names the run that measured it. R25 is the layout of release
+2.1, in which the group was laid out again after the reset repair, while the
+tile keeps release 2.0's layout (R23), with its clock gates. R16 is the
+clean sign-off build of release 1.0's clock tree, whose taps release 2.0
+keeps (R15 gives their reasons).
 
 Outline and pins
 ----------------
@@ -109,36 +111,36 @@ exactly leaves the difference at the other as skew.
      - FF
      - run
    * - every register and SRAM, least to most
-     - 368.8 to 457.6
-     - 243.8 to 286.9
-     - R23
+     - 371.0 to 462.0
+     - 244.2 to 290.9
+     - R25
    * - the 88 SRAM clock pins, through their gates, least to most
-     - 428.5 to 455.8
-     - 269.4 to 285.4
-     - R23
-   * - the group's own 3,431 registers, mean
-     - 406.3
-     - 262.1
-     - R23
+     - 428.2 to 460.3
+     - 268.7 to 289.4
+     - R25
+   * - the group's own 3,436 registers, mean
+     - 408.9
+     - 264.6
+     - R25
    * - the ingress bay's 594 registers (``xin``, ``sync_req``)
-     - 368.8 to 373.5
-     - 243.8 to 248.9
-     - R23
+     - 371.0 to 375.2
+     - 244.2 to 248.8
+     - R25
    * - the 151 ``cfg_clk`` registers, least to most
-     - 413.7 to 459.4
-     - 268.1 to 297.4
-     - R23
+     - 394.3 to 454.8
+     - 261.3 to 300.1
+     - R25
 
 These come from the flat timing of both levels, with every input driven as
 the constraints assume. Each tile's range and each SRAM's own arrival are
 in Clock insertion. The timing models are written without the
 clock pin's driver, and their sessions give the group's own mean as
-397.2 ps at SS, 307.8 ps at TT and 258.1 ps at FF (R23 layout).
+399.5 ps at SS, 310.1 ps at TT and 260.4 ps at FF (R25 layout).
 
 The AXI4-Lite budgets count from ``cfg_clk_out`` at its pin. The master's
 own clock tree behind the pin therefore counts into its budgets. The edge
-at the pin comes 412.8 to 504.6 ps after ``core_clk`` at its pin at SS and
-274.2 to 329.2 ps at FF, early to late (hand-off sessions on the R23
+at the pin comes 409.3 to 495.8 ps after ``core_clk`` at its pin at SS and
+275.3 to 328.2 ps at FF, early to late (hand-off sessions on the R25
 layout, without the clock pin's driver). ``cfg_clk_out`` runs at 500 MHz in
 the functional mode and follows ``core_clk`` at 100 MHz in shift. It stops
 low during a joint reset (see Resets below).
@@ -219,9 +221,9 @@ against the same clocks. ``scan_mode`` is static and has no budget. The
 resets are asynchronous and have no budget at the chip. Inside the group
 each clears its synchronizers and reaches their first stages within 800 ps
 of its pin, and neither has a hold check. Setup slack on
-these budgets was +32.8 ps at SS and hold slack +8.2 ps at FF with the
-tiles read through their models (R24), and +11.8 ps and +9.1 ps in flat
-timing (R23).
+these budgets was +46.8 ps at SS and hold slack +5.9 ps at FF with the
+tiles read through their models (R25), and +27.8 ps and +8.4 ps in flat
+timing (R25).
 
 Interrupt
 ---------
@@ -292,7 +294,7 @@ Test mode
 ``scan_mode`` is static: low in the functional mode and high in shift, where
 it makes ``cfg_clk`` follow ``core_clk``. ``scan_en`` is high while shifting
 and low for capture and in the functional mode. ``core_clk`` runs at
-100 MHz in shift. The group has 52 chains, of 40,782 flops in all (R18).
+100 MHz in shift. The group has 52 chains, of 40,785 flops in all (R25).
 No chain crosses a tile boundary or mixes clocks, and the divider and the
 reset synchronizers are on no chain.
 
@@ -306,7 +308,7 @@ reset synchronizers are on no chain.
    * - 0, 1, 2
      - group
      - ``core_clk``
-     - 1,138, 1,140, 1,139
+     - 1,140, 1,140, 1,140
    * - 3
      - group
      - ``cfg_clk``
@@ -319,7 +321,7 @@ reset synchronizers are on no chain.
 In release 1.1, ECO 1 spliced its two flops into chains 1 and 3 without
 stitching them again. From revision B the group's flow stitches them with
 the rest, and no scan pin moves. Only shifting has been simulated on the routed
-netlists, through all 52 chains (R23, with every gated flop on its chain
+netlists, through all 52 chains (R25, with every gated flop on its chain
 and every gate open in shift). Capture has not.
 
 Supply
@@ -347,12 +349,12 @@ y = 0.53 um to 309.70 um.
      - 10.8
      - 3.74
 
-At the sustained workload the group takes 353.5 mW (R24), of which each
+At the sustained workload the group takes 353.7 mW (R25), of which each
 tile 42.3 mW and the group's own cells about 15 mW. At the 0.70 V of the
 drop analysis that is 505 mA on each rail, or about 7.3 mA a strap if it
 spreads evenly. Release 1.x took 533.6 mW. With both clocks running and
-nothing arriving, as in a compute phase, the group takes 61.9 mW at TT by
-the project's idle script (R23), against 320.4 mW in release 1.1.
+nothing arriving, as in a compute phase, the group takes 62.1 mW at TT by
+the project's idle script (R25), against 320.4 mW in release 1.1.
 
 The specification allows 3% of static drop on each rail, which we split
 into 1.5% inside the tile and 1.5% in the group, because the two add.
@@ -366,19 +368,19 @@ into 1.5% inside the tile and 1.5% in the group, because the two add.
      - sum
      - limit
    * - VDD
-     - 0.67% (4.70 mV)
+     - 0.56% (3.94 mV)
      - 0.40% (2.82 mV)
-     - 1.07%
+     - 0.97%
      - 3%
    * - VSS
-     - 0.64% (4.47 mV)
+     - 0.53% (3.71 mV)
      - 0.38% (2.65 mV)
-     - 1.02%
+     - 0.91%
      - 3%
 
-These are the R24 figures, each tile at its own run's current. The group's
-worst point is a clock leaf buffer in the spine on VDD and a trunk repeater
-near the west end of the spine on VSS. The chip's own drop to the
+These are the R25 figures, each tile at its own run's current. The group's
+worst point is the ingress bay's clock tap buffer at the west edge on VDD
+and a trunk repeater east of the spine's centre on VSS. The chip's own drop to the
 M9 straps comes on top, and has not been analysed.
 
 The tile's LEF gives each of its supply straps as segments one group M7
@@ -399,7 +401,7 @@ following rest on them and are estimates:
   for which the constraints carry twice the cells' derate;
 - the SRAM rows of Clock insertion and the SRAM clock pins in the table
   above, whose pin load comes from the same view;
-- the power, 353.5 mW, of which the SRAMs are the larger part, and with it
+- the power, 353.7 mW, of which the SRAMs are the larger part, and with it
   the currents and the drops above. The kit's SRAM views charge every
   clock edge whatever ``ce_in`` does, so what the SRAM gates save is
   likely an upper bound on what they save with a compiled macro.
