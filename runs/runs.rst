@@ -280,6 +280,16 @@ is in each record. Area is the standard-cell area without taps and fill.
      - 0
      - 0
      - 2,652
+   * - R26
+     - both
+     - 038219d
+     - release 2.1: make release from a clean checkout, release bars PASS at both levels, make signoff 11 passed, handoff-check equal to release 1.1
+     - +46.8 (tile +33.0, flat +27.8)
+     - 0
+     - +5.9 (tile +8.9, flat +8.4)
+     - 0
+     - 0
+     - 2,652
    * - CI trial
      - both
      - f864180
@@ -326,3 +336,6 @@ A trial at 2d710ba, release 2.0's commit, ran beside the release run R24
 at a lower priority and took 19 min 4 s, ending with ``ci: 10 passed, 0
 failed``. The group's bench checks, with the mutants on the gated RTL, took
 19 min of it; every other step ended by the fifth minute.
+A trial at 038219d, release 2.1's commit, ran beside the release run R26
+at a lower priority and took 17 min 46 s, ending with ``ci: 10 passed, 0
+failed``.

@@ -10,7 +10,42 @@ into eight landing banks, which the tile core reads through a 128-bit port.
 Configuration is an AXI4-Lite register block at 500 MHz, whose `irq` output
 reports the tiles' errors and, since release 1.1, the end of an exchange.
 
-![agu_group routed, with its eight tiles and their clock gates (run R23)](doc/agu_group_final.png)
+![agu_group routed, with its eight tiles and their clock gates (run R25)](doc/agu_group_final.png)
+
+## Release 2.1: resets that reach the ports in time
+
+Release 2.1 is release 2.0 with its resets repaired. A reset of one domain
+alone may last two cycles of that domain, and in release 2.0 such a reset
+reached the tiles and the bridge only after its pin had risen, so the read
+ports took requests that the reset then dropped, the AXI4-Lite port refused
+accesses just after a core reset, and a response of an access cut off by a
+cfg reset appeared after it. Each pin now clears its domain's synchronizer
+at once and releases it through two stages, an access that a core reset
+catches at the AXI4-Lite port waits for the core half, and the core half
+takes requests only once the tiles' status has reached it. The interface
+note's Resets section gives the sequence at the pins, and the group bench's
+`corereset` run checks every port across resets of two, three and twelve
+cycles at both phases of `cfg_clk_out`. Only the group changed: the tile's
+RTL, layout and record are release 2.0's, and no port or pin moved.
+
+Status: release 2.1 is the commit 038219d, built from a clean checkout by
+`make release`, which ended with its closing line (R26): both levels pass
+the sign-off command's release bars and then its whole runs with the
+records compared, and every script of `make signoff` passes, with flat
+timing met in both modes, the block targets 27 of 27 and `make
+handoff-check` showing both LEFs equal to release 1.1's. The later commits
+change only documents.
+
+```
+SIGNOFF PASS agu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+SIGNOFF PASS agu_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
+make signoff: 11 passed, 0 failed
+make release: 3 passed, 0 failed
+```
+
+What is open from the repair is the untimed spread of the asynchronous
+assertion along the spine (review finding Q3, below), with the other known
+weaknesses.
 
 ## Release 2.0: clock gating for power
 
@@ -38,17 +73,10 @@ SIGNOFF PASS agu_group: 30 passed; not applicable: frozen, antenna, rebuilt, fau
 ```
 
 The first release run, at 2d710ba, passed every check of both levels but
-the group's record: its cell area was recorded from the group before the
-trunk margin change of 7f06ef6, 2.1% smaller. 8a71188 renews that figure
-and changes nothing else. What is open: `make release` at
-8a71188 has no closing line yet. Its second half, `make signoff` (both whole
-runs again without the release bars, flat timing, the block targets, scan
-shift, the four-state runs, idle power and the hand-off), was cut short by
-the end of the session that ran it. Every one of those scripts passed in
-R23 on layouts equal file for file to the release run's, with `make
-handoff-check` showing both LEFs equal to release 1.1's. A whole `make
-release` at 8a71188, or at the head, which changes only documents, is the
-next step, about 2 h 10 min.
+the group's record, which 8a71188 renewed. The second half of `make
+release` at 8a71188, `make signoff`, was cut short by the end of the
+session that ran it, and release 2.1 supersedes release 2.0. The power
+figures below are release 2.0's; release 2.1's group takes 353.67 mW (R25).
 
 | power at the workload, TT, mW | tile R21 | tile R24 | group R21 | group R24 | goal |
 |---|---|---|---|---|---|
@@ -103,72 +131,91 @@ shows both LEFs byte-equal to release 1.1's.
 |---|---|---|---|
 | 1.0 | 53e2efe | both levels from RTL, signed off | R17 |
 | 1.1 | 8bc4434 | ECO 1 on release 1.0's group database, signed off | R19 |
-| 2.0 | 8a71188 | revision B: ECO 1 folded into the RTL, clock gates (31 in each tile, 6 in the group), both levels from RTL, signed off | R24 |
+| 2.0 | 8a71188 | revision B: ECO 1 folded into the RTL, clock gates (31 in each tile, 6 in the group), both levels from RTL, signed off under the release bars | R24 |
+| 2.1 | 038219d | the reset repair: synchronizers that assert at once, the AXI4-Lite and bridge changes, the group laid out again | R26 |
 
-## Release 2.0 against its targets
+## Release 2.1 against its targets
 
-These are release 2.0's figures. The sign-off figures come from the
-release runs R24 (`make release` on clean checkouts, `runs/r24_release.rst`),
-and the project's own scripts' from R23's last runs, on layouts equal file
-for file to the release runs' (`runs/r23_gated_layout.rst`). Release 1.1's
-table is in its record, `runs/r19_release.rst`.
+These are release 2.1's figures, from R25's runs in the main build folder
+(`runs/r25_reset_repair.rst`): each level's whole sign-off run and the
+project's own scripts, on the layouts that the release run R26 rebuilds
+from a clean checkout. The tile's figures are release 2.0's, since its
+layout did not change. Release 2.0's table is in R24's record and R23's,
+and release 1.1's in `runs/r19_release.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | tile +33.0 ps setup at SS, +8.9 ps hold at FF; group on the tile's views +32.8 ps setup at SS, +8.2 ps hold at FF | R24 |
-| flat timing, func | met at SS and FF | setup +11.8 ps at SS, hold +33.1 ps at SS and +9.1 ps at FF | R23 |
-| flat timing, shift | met at SS and FF | setup +743.0 ps at SS, hold +33.1 ps at SS and +9.1 ps at FF | R23 |
-| power at the workload (goals) | tile 51.4 mW, group 426.8 mW | tile 42.34 mW, group 353.50 mW | R24 |
-| idle power, the project's script | 40% under release 1.1 (tile 23.6, group 192.2 mW) | tile 6.94 mW, group 61.95 mW | R23 |
-| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run | R24 |
-| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R24 |
-| tile utilization at RTL freeze | 54% | 53.98% at the floorplan (55.03% placed, 56.68% final) | R23 |
-| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R23 |
-| insertion, core_clk | 595 ps or less | 457.6 ps at SS, 286.9 ps at FF, flops and SRAM pins, flat | R23 |
-| insertion, cfg_clk | 714 ps or less | 460.5 ps at SS, 298.2 ps at FF, flat | R23 |
-| skew across the block | 100 ps or less | core_clk 88.8 ps at SS and 43.0 ps at FF with the port registers; cfg_clk 45.7 ps at SS and 29.3 ps at FF | R23 |
-| hold buffers | under 10% of cell area, at each level | tile 6.43%, group's own cells 8.45%, block 6.57% | R23 |
-| SLVT share | 28% of cells or less | 1.75% of the block | R23 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.40%, group 0.67% with each tile's current from its own run | R24 |
-| die area | tile 22,473 um2, group 230,481 um2 | 22,472 and 230,480 um2, as in release 1.x | R24 |
-| hand-off LEF | equal to release 1.1's | both LEFs byte-equal (`make handoff-check`) | R23 |
-| tile cells | about 24,000 as placed | 32,428 final without the 2,696 taps, 26,060 synthesized | R23 |
-| group cells | about 13,000 | 16,515 own cells final without taps, of them 2,524 hold buffers; 275,939 in all with the eight tiles | R23 |
-| coverage | 90% lines and branches | tile 100% lines, 99.2% branches; group 99.4% lines, 97.4% branches | R24 |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 19 of 20 (survivors 26 and 104), group 30 of 30 and 19 of 20 (survivor 111); 26 proven unobservable, 104 a listed bench miss, 111 the started_q condition that `make proof-desc-read` proves unobservable (R13's 105), and proven equivalent by the command in the CI set's run of the same RTL | R24, R22 |
+| core_clk | 1.0 GHz | tile +33.0 ps setup at SS, +8.9 ps hold at FF; group on the tile's views +46.8 ps setup at SS, +5.9 ps hold at FF | R25 |
+| flat timing, func | met at SS and FF | setup +27.8 ps at SS, hold +29.9 ps at SS and +8.4 ps at FF | R25 |
+| flat timing, shift | met at SS and FF | setup +738.7 ps at SS, hold +29.9 ps at SS and +8.4 ps at FF | R25 |
+| power at the workload (goals) | tile 51.4 mW, group 426.8 mW | tile 42.34 mW, group 353.67 mW | R25 |
+| idle power, the project's script | 40% under release 1.1 (tile 23.6, group 192.2 mW) | tile 6.94 mW, group 62.09 mW | R25 |
+| ingress pin to bank write | 9 edges or fewer | 8 edges, the most over every element of every group bench run | R25 |
+| throughput | 32 elements a cycle | 32.0 (group bench, workload run) | R25 |
+| tile utilization at RTL freeze | 54% | 53.98% at the floorplan (55.03% placed, 56.68% final) | R25 |
+| plain channels | 12 um or less | tile 10.0 um widest, group 4.43 um widest | R25 |
+| insertion, core_clk | 595 ps or less | 462.0 ps at SS, 290.9 ps at FF, flops and SRAM pins, flat | R25 |
+| insertion, cfg_clk | 714 ps or less | 454.8 ps at SS, 300.1 ps at FF, flat | R25 |
+| skew across the block | 100 ps or less | core_clk 91.0 ps at SS and 46.7 ps at FF with the port registers; cfg_clk 60.6 ps at SS and 38.8 ps at FF | R25 |
+| hold buffers | under 10% of cell area, at each level | tile 6.43%, group's own cells 7.42%, block 6.50% | R25 |
+| SLVT share | 28% of cells or less | 1.80% of the block | R25 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% group) | tile 0.40%, group 0.56% with each tile's current from its own run | R25 |
+| die area | tile 22,473 um2, group 230,481 um2 | 22,472 and 230,480 um2, as in release 1.x | R25 |
+| hand-off LEF | equal to release 1.1's | both LEFs byte-equal (`make handoff-check`) | R25 |
+| tile cells | about 24,000 as placed | 32,428 final without the 2,696 taps, 26,060 synthesized | R25 |
+| group cells | about 13,000 | 16,637 own cells final without taps, of them 2,226 hold buffers; 276,061 in all with the eight tiles | R25 |
+| coverage | 90% lines and branches | tile 100% lines, 99.2% branches; group 99.4% lines, 97.4% branches | R25 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 19 of 20 (survivors 26 and 104), group 30 of 30 and 19 of 20 (survivor 111); 26 proven unobservable, 104 a listed bench miss, 111 the started_q condition that `make proof-desc-read` proves unobservable (R13's 105) | R25, R22 |
 
 What stays open: the known weaknesses, each with its cause, found by the
-checks or by reading them.
+checks, by the review of the reset repair or by reading them.
+
+- A falling reset pin clears its synchronizer at once, and the stations,
+  the bridge and the group's other registers then take the reset at their
+  own next edges, across some 700 um of spine with no timed bound (review
+  finding Q3). A pin that falls close to an edge may reach some columns
+  before it and others after it, and a tile whose station takes the reset an
+  edge later can drop a request taken at the edge after a two-cycle reset
+  ends; a station stage may go metastable for a cycle. No simulation or
+  timing run covers a pin that changes close to an edge. The fix the review
+  names, one sampled copy for every consumer, is two edges too late for a
+  two-cycle reset with synchronous resets behind it, and the kit's only
+  flop with an asynchronous reset has no scan twin.
+- Two of the group bench's older reset cases are shorter than the interface
+  note allows: the shortest core reset of the `corereset` run holds the pin
+  low at one edge, and the shortest cfg reset of the `cfgreset` run for
+  three core edges. They pass and stay as they are; the short-reset cases
+  of the `corereset` run hold each pin for the legal minimum.
+- The first layout from the reset repair's RTL missed hold by 5.5 ps at FF
+  on `axi_wdata[25]`, which its fast-only hold stage had read at +15 ps or
+  better on placement wires; the later layouts did not show it (R25). The
+  gap between that stage's estimate and the routed wires at the AXI4-Lite
+  capture gate is about 20 ps and has not been traced.
 
 - Survivor 104 of the tile's mutants (the descriptor commit condition
   stuck at 1) is seen at the ports: after a write of only some of words 0
   to 2 of a slot, an arm of that slot is refused by the design and taken by
   the mutant (`make proof-desc-commit`, R22, a bounded run of 16 cycles).
-  No run of the locked tile bench writes a slot partly and then arms or
+  No run of the tile bench writes a slot partly and then arms or
   reads it, so the mutant stands as a listed bench weakness. Survivor 26
   is proven unobservable (`make proof-staging-free`). The group's survivor
   111 in the release runs, the read-data load condition `started_q` stuck at
   1, is R13's 105 and proven unobservable (`make proof-desc-read`); the
   CI set's run of the same RTL proved it equivalent and left none.
-- The core_clk skew across the block is 96.1 ps at SS against the limit of
-  100 ps (R23). The tile's registers and SRAMs spread over 48.9 ps, the
-  latest an SRAM or address-stage flop, and the ingress bay leads the
-  group's mean by 36 to 41 ps, as its budget needs.
-- The AXI4-Lite capture gate's 48 flops span 155 um and clock 21 ps after
-  the stations' target at SS (472.0 against 450.9 ps), since a tap can only
-  be delayed; cfg_clk's skew is 44.8 ps at SS (R23).
-- The core_clk skew moved from 96.1 ps to 88.8 ps at SS when the group was
-  rebuilt with the wider trunk slew margin (R23), a change that touches no
-  clock net; the cause has not been traced.
+- The core_clk skew across the block is 91.0 ps at SS against the limit of
+  100 ps (R25), with the ingress bay's port registers 33.7 to 37.9 ps ahead
+  of the group's mean, as their budget needs. It read 96.1 ps and then
+  88.8 ps in R23's layouts and 91.0 ps in R25's, with changes that touch no
+  clock net of the spine; the cause of those moves has not been traced.
+- cfg_clk's skew is 60.6 ps at SS (R25, 44.8 ps in R23). The gated
+  registers of the AXI4-Lite block and the bridge hang under leaf buffers
+  one level below their gates, and a tap can only be delayed.
 - The hand-off's resolved constraints hold for the release layouts only,
   since every port budget is written as a number against the reference
   register that the layout gave.
-- The group's record was renewed for its placement figures alone (8a71188);
-  its other figures are R23's, and stayed within the record check's 2% in
-  the release runs.
 - The fast-only hold repair of the group's inputs (R23) put its buffers on
   the ingress paths, whose flat setup at SS fell from +49.6 ps (R21) to
-  +11.2 ps.
+  +11.2 ps; it is +27.8 ps in R25.
 - The idle power script prices four-state simulation, in which registers
   without a reset stay unknown (about a quarter of the tile's nets through
   the window); those nets count as not switching.
@@ -189,8 +236,8 @@ checks or by reading them.
   after the reset and the first read that follows, and so passes the copy.
   A copy that keeps `sync_req` low after the reset fails the check, as do
   copies that delay the first access after a cfg reset or a core reset
-  (`mk/bench.mk`). The bench is locked for revision B, so both misses stay
-  until a later bench change. The bench times the tiles' error term on `irq`
+  (`mk/bench.mk`). Both misses stay listed: release 2.1's bench change
+  adds the short-reset cases and touches neither check. The bench times the tiles' error term on `irq`
   loosely (8 to 12 cycles) as before, and the reference model takes no
   `stat_err` from the pins.
 - Release 1.1's group run read hold at FF as +6.2 ps (R18; +6.5 ps in R16
@@ -245,10 +292,11 @@ checks or by reading them.
   of each of its supply shapes, so the tile's LEF gives its supply straps as
   10.8 um segments (R09). The drop inside the tile comes on top of the
   group's.
-- CI time depends on the machine and its load: the trial of 2d710ba took
-  19 min 4 s beside the release run, within the aim of about 20 minutes,
-  where trials before the gates took 14 min 50 s to 16 min 5 s. The group's bench checks, mutants included, take nearly all of
-  it, and the other steps end by the fifth minute.
+- CI time depends on the machine and its load: the trial of 038219d took
+  17 min 46 s beside the release run, within the aim of about 20 minutes,
+  and that of 2d710ba 19 min 4 s. The group's bench checks, mutants
+  included, take nearly all of it, and the other steps end by the fifth
+  minute.
 
 ## Building and testing
 
@@ -262,9 +310,9 @@ checks take longest, so they run alone on eight threads at normal priority,
 while the other steps run three at a time on four threads each at a lower
 priority. A step that fails doesn't stop the others. The last line counts
 the steps that passed and names those that failed, and `make ci-fails`
-shows it naming one. A trial of 2d710ba, release 2.0's commit (`.ci/run` on a
-clean clone, empty home), ended `ci: 10 passed, 0 failed` in 19 min 4 s,
-beside the release run R24 at a lower priority. The group's bench checks
+shows it naming one. A trial of 038219d, release 2.1's commit (`.ci/run` on
+a clean clone, empty home), ended `ci: 10 passed, 0 failed` in 17 min 46 s,
+beside the release run R26 at a lower priority. The group's bench checks
 took nearly all of it.
 
 | target | what it does |
@@ -314,5 +362,7 @@ in `tools/README.rst`. `build/` is a scratch folder and is never committed.
   `runs/r18_eco1.rst` covers ECO 1, `runs/r20_fold_baseline.rst` and
   `runs/r21_baseline.rst` the folded design before any gate,
   `runs/r22_mutant_survivors.rst` the gated RTL's survivors,
-  `runs/r23_gated_layout.rst` the gated layouts and
-  `runs/r24_release.rst` release 2.0's run.
+  `runs/r23_gated_layout.rst` the gated layouts,
+  `runs/r24_release.rst` release 2.0's run,
+  `runs/r25_reset_repair.rst` the reset repair and its layouts, and
+  `runs/r26_release.rst` release 2.1's run.
