@@ -151,8 +151,8 @@ The tile has ``core_clk``, a synchronous ``core_rst_n``, the ingress
    * - ``cfg_rsp_valid``
      - out
      - 1
-     - one-cycle response, raised at the 1st to 13th edge after the one
-       that samples the request
+     - one-cycle response, raised at the 1st to (9 + ``NUM_CONTEXTS``)th
+       edge after the one that samples the request (the 13th in this design)
    * - ``cfg_rsp_rdata``
      - out
      - 32
@@ -177,11 +177,13 @@ use, and every output comes from a register.
 
 Most accesses are answered at the first edge after the one that samples the
 request. A read of ``WINDOW_MAP`` gathers one entry of the window table a
-cycle and is answered at the 13th. An arm is answered at the 3rd, or up to
-four edges later while it is held (Arm, bind and retire). A descriptor access
-is answered at the 5th, and one edge later for each bind that needs the
-descriptor memories when the access would start. Each waiting window binds
-once, so at most eight such binds come in a row.
+cycle and is answered at the (9 + ``NUM_CONTEXTS``)th (the 13th in this
+design). An arm is answered at the 3rd, or up to four edges later while it is
+held (Arm, bind and retire). A refused descriptor write is answered at the
+1st. Any other descriptor access is answered at the 5th, and one edge later
+for each bind that needs the descriptor memories when the access would
+start. Each waiting window binds once, so at most eight such binds come in a
+row.
 
 Exchange ingress
 ----------------
@@ -651,14 +653,15 @@ before its slot can be armed. The ports behave as follows.
    * - AXI4-Lite
      - no address or data is taken after edge n+2 until the core half is
        out of reset
-     - an access taken at edge n, or passed to the core half earlier and
-       not answered by edge n, completes with SLVERR (a write among the
-       earlier ones may have reached its tile). One to ``IRQ_ENABLE`` taken
-       at edge n+1 or n+2 is answered at once. Any other taken then waits
-       and goes to the core half once the core half accepts requests again,
-       at edge r+9 or later, and from there on is handled as in any other
-       cycle, so a caught ``EXCH_CLOSE`` closes the exchange after the
-       reset and a caught ``GROUP_STATUS`` read sees the tiles idle.
+     - an access other than to ``IRQ_ENABLE`` taken at edge n, or passed
+       to the core half earlier and not answered by edge n+1, completes with
+       SLVERR (a write among the earlier ones may have reached its tile).
+       One to ``IRQ_ENABLE`` taken at edge n, n+1 or n+2 is answered at
+       once. Any other taken at edge n+1 or n+2 waits and goes to the core
+       half at the first rising edge of ``cfg_clk_out`` from edge r+7 (r+7
+       or r+8), and from there on is handled as in any other cycle, so a
+       caught ``EXCH_CLOSE`` closes the exchange after the reset and a
+       caught ``GROUP_STATUS`` read sees the tiles idle.
      - with no access caught, a waiting transfer is taken at the first
        rising edge of ``cfg_clk_out`` from edge r+9 on (r+9 or r+10), and
        otherwise once the caught access has been answered
