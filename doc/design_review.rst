@@ -349,7 +349,7 @@ Q5 were fixed in the documents before the release run. Q3 stands.
      - medium
      - The note counts a caught access's response time from the edge at
        which the core half takes it, and gives r+9 or r+10 only with no
-       access caught.
+       caught access waiting for the core half.
      - group bench ``corereset``, its short-reset cases (descriptor read at
        every offset)
    * - Q3

@@ -656,15 +656,16 @@ before its slot can be armed. The ports behave as follows.
      - an access other than to ``IRQ_ENABLE`` taken at edge n, or passed
        to the core half earlier and not answered by edge n+1, completes with
        SLVERR (a write among the earlier ones may have reached its tile).
-       One to ``IRQ_ENABLE`` taken at edge n, n+1 or n+2 is answered at
-       once. Any other taken at edge n+1 or n+2 waits and goes to the core
-       half at the first rising edge of ``cfg_clk_out`` from edge r+7 (r+7
-       or r+8), and from there on is handled as in any other cycle, so a
-       caught ``EXCH_CLOSE`` closes the exchange after the reset and a
-       caught ``GROUP_STATUS`` read sees the tiles idle.
-     - with no access caught, a waiting transfer is taken at the first
-       rising edge of ``cfg_clk_out`` from edge r+9 on (r+9 or r+10), and
-       otherwise once the caught access has been answered
+       One to ``IRQ_ENABLE``, or one that the group refuses, taken at edge
+       n, n+1 or n+2 is answered at once. Any other taken at edge n+1 or
+       n+2 waits and goes to the core half at the first rising edge of
+       ``cfg_clk_out`` from edge r+7 (r+7 or r+8), and from there on is
+       handled as in any other cycle, so a caught ``EXCH_CLOSE`` closes the
+       exchange after the reset and a caught ``GROUP_STATUS`` read sees the
+       tiles idle.
+     - with no caught access waiting for the core half, a waiting transfer
+       is taken at the first rising edge of ``cfg_clk_out`` from edge r+9 on
+       (r+9 or r+10), and otherwise once that access has been answered
 
 A cfg reset alone clears the AXI4-Lite block, ``IRQ_ENABLE`` and the cfg half
 of the bridge, and lowers ``irq``. Bit 8 is cleared with the others, so
